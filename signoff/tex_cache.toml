@@ -1,0 +1,25 @@
+include = "signoff/tex_cache.limits.toml"
+design = "designs/tex_cache.json"
+
+[files]
+synth = "build/tex_cache/synth/tex_cache.v"
+def = "build/tex_cache/final/tex_cache.def"
+gds = "build/tex_cache/final/tex_cache.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tex_cache.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tex_cache.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan and first placement"
