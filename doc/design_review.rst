@@ -1,0 +1,136 @@
+Seine-TEX design review
+=======================
+
+The specification was reviewed before any design work by engineers who had no part in it
+and worked from the requirements and the specification alone. Each finding was shown with
+a concrete failing case, and the specification was then fixed. Findings 12 to 14 come from
+a second reading of the fixed specification. Bench runs are named as in the testbench, and
+the second build ``bench-replay8`` is the same testbench with ``REPLAY_ENTRIES`` = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At peak the near banks deliver a quad two cycles before ``u_bank3``, so sectors of
+       the next two quads reach the single group register while it still belongs to the
+       first and take its word indices or are lost. The same happens after a quad with two
+       sectors in one bank, and under a miss, when hit sectors keep arriving with nowhere to
+       go.
+     - serious
+     - Every bank has the same latency (delay registers toward the near banks). The top
+       keeps an 8-group assembly window indexed by quad tag, banks read nothing beyond it,
+       and a 16-entry quad record FIFO limits the quads taken.
+     - ``workload`` (``u_bank3`` mixed with near banks at peak), ``conflicts`` (a conflict
+       quad followed by single-bank quads), ``misses`` (hits in three banks under a long
+       miss in the fourth), ``window`` (hits under a long miss until the window fills)
+   * - 2
+     - With 8 replay entries a quad of 16 unique sectors in one bank issues one request and
+       needs 15 entries. It waits for room that never comes, and ``req_ready`` stays 0.
+     - serious
+     - A quad that does not fit stays in the scheduler register and issues from there after
+       each bank's older entries, while its other requests enter the queue as entries free.
+     - ``conflicts`` and ``bench-replay8`` (16 sectors in one bank, four in every bank)
+   * - 3
+     - With ``req_ready`` registered, a quad is taken in the cycle in which the scheduler
+       holds an older quad and stages 1 to 3 are full, so it overwrites one of them.
+     - serious
+     - A one-quad skid register at the port, with ``req_ready`` as its registered empty flag.
+     - ``conflicts`` (back-to-back conflict quads at the full rate, every quad delivered)
+   * - 4
+     - A set holds four lines, the fill table is full and the head misses in that set, with
+       hits to all four lines queued behind it. When an entry frees, every way is wanted by
+       a queued request, no victim exists and the bank hangs.
+     - serious
+     - Only looked-up requests pin a line, counted from the data FIFO. Requests in the
+       request queue pin nothing.
+     - ``pinning`` (that sequence, then every way pinned by looked-up requests, which must
+       drain)
+   * - 5
+     - At S = 380 um the notch starts at y = 114 um while ``u_bank3`` reached y = 118 um, and
+       its 650 wires had to pass ``u_bank2`` in an 8 um band of about 500 tracks.
+     - serious
+     - ``u_bank3`` sits flush on the south edge (h <= 0.3S - 6 um). The junction and a 16 um
+       south strip under ``u_bank2`` are top regions with relay registers, and S grows.
+     - ``scripts/check_floorplan.py`` (outline containment), global-route track use in the
+       top's run record
+   * - 6
+     - ``core_rst_n`` falls just after an edge and the synchronously reset ``req_ready`` is
+       still 1 at the next, so a quad counts as taken while the request register resets. At
+       release the synchronizer holds reset for two more edges, so credits in those cycles
+       are lost (a hang if L2 grants 2), and a ring packet in the first ring cycle after
+       ``ring_rst_n`` rises is dropped.
+     - serious
+     - ``req_ready``, ``texel_valid``, ``l2_req_valid`` and ``ring_out_valid`` are ANDed with
+       their raw reset pins. The interface states each release latency as the first cycle
+       that may carry a transfer.
+     - ``reset_core``, ``reset_ring``, ``reset_both`` (each reset in mid-traffic at every
+       phase, at its minimum length, with an access in the first allowed cycle)
+   * - 7
+     - The A1 term gates the fill-table stall with tag hit and sector valid, the last signals
+       of the tag compare. The slack kept on the stall path does not cover spare gates up to
+       25 um away on the hit path.
+     - serious
+     - A0 keeps 120 ps of setup slack on every path from tag hit and sector valid through the
+       pop to its sinks, with a spare group within 10 um of the pop logic. A trial A1 ECO on
+       the trial placement measures the real cost.
+     - the trial A1 bank ECO run record
+   * - 8
+     - A spare flip-flop on the nearest leaf takes a replay entry's gated clock, which ticks
+       only when that entry is written. The queue fills on a write to another entry, so the
+       A1 flag never sets and a clear is lost, and the flip-flop is on no chain.
+     - serious
+     - Spare flip-flops hang on ungated leaves and are stitched into a chain in A0 with D
+       tied.
+     - ``scripts/check_spares.py`` (clock net and chain of each spare flip-flop)
+   * - 9
+     - Without bits [3:2], sectors 0x14 (bank 1) and 0x18 (bank 2) look alike in the replay
+       queue, so a bank's oldest entry cannot be found.
+     - minor
+     - Replay entries hold the full sector address.
+     - ``conflicts`` and ``bench-replay8`` (entries of several banks at once)
+   * - 10
+     - The SRAM was counted with 518 signal pins. Its LEF has 256 + 256 + 6 + 3 = 521.
+     - minor
+     - The specification states 521.
+     - none needed, a count in the documents (the project's SRAM model is held to the LEF's
+       pins by the sign-off macro check)
+   * - 11
+     - A partition on the die edge blocks M1 to M6 up to the request pins, which can then not
+       be reached.
+     - minor
+     - ``u_coalescer`` sits 3 um in from the west edge.
+     - ``scripts/check_floorplan.py`` (keep-outs and pin sides)
+   * - 12
+     - A quad is taken at edge 1 while every bank is idle. The idle flags that the
+       invalidation sees have not caught up, so the clear lands after the quad's lookup found
+       its sector valid and before its SRAM read, and the data FIFO head waits for ever.
+     - serious
+     - The invalidation blocks the request port (``req_ready`` 0), waits until any quad
+       taken before the block shows in the record FIFO, and clears only when the coalescer
+       is idle, the record FIFO is empty, every bank is idle and no fill is pending.
+     - ``invalidate`` (a write in the cycle right after a quad is taken), ``registers``
+       (CONTROL and STATUS read back during and after it)
+   * - 13
+     - With ``u_bank0`` at R0 and a 6 um west channel, the cut at ``u_bank0``'s south end
+       carries the fill bus, ``u_bank0``'s response, three L2 request buses and bank
+       control, about 670 wires against 385 tracks.
+     - serious
+     - ``u_bank0`` is mirrored (MX), so its response leaves at the north end of its west
+       edge into the open area above ``u_coalescer`` and runs south over it on M7 to the
+       crossbar. The west channel is widened to 12 um (771 tracks) before S is fixed, which
+       sets the estimate of S at 406 um.
+     - global-route track use in the top's run record, ``scripts/check_floorplan.py``
+   * - 14
+     - A core reset during a ring read lets the ring side capture the core's read data while
+       that register takes its reset, so the packet returns a mixture of old and cleared bits.
+     - serious
+     - The ring node holds the packet for three ring cycles after capture and watches its
+       synchronized view of the core reset. If that view showed a reset at any time from the
+       request to the end of the hold, the packet returns data 0 with ack 1.
+     - ``reset_core`` (a core reset in each ring cycle of a ring-to-core transfer)

@@ -1,0 +1,805 @@
+Seine-TEX specification
+=======================
+
+Seine-TEX is the coalescing texel gather and sectored texture cache of one SM's texture
+unit. Every cycle it can take one quad footprint from the texture address unit: 16
+texels, each a 35-bit sector address and a 3-bit word index. Texels that share a 32-byte
+sector are merged into one request, the requests are sorted into four cache banks, the
+banks look them up and fetch misses from L2, and the top returns the 16 selected 32-bit
+words to the filter unit as one 512-bit texel group. Texel groups leave in request order.
+The block is built in ASAP7 for a 1.0 GHz core clock at the slow corner (SS, 0.63 V,
+100 C, with OCV) and holds about 109,000 placed cells and 16 SRAMs.
+
+The block has three levels. ``tex_cache`` is the top. ``tex_coalescer`` is hardened
+once as ``u_coalescer``. ``tex_bank`` is hardened once and placed four times as
+``u_bank0`` to ``u_bank3``. Every partition port is registered on the partition's side,
+so each partition input goes straight into a flip-flop and each partition output comes
+straight from one. Ports, registers and the outcome of colliding requests are given in
+*Seine-TEX interface*.
+
+Address split
+-------------
+
+========== ======= ==================================
+Bits       Width   Use
+========== ======= ==================================
+[1:0]      2       sector within the 128-byte line
+[3:2]      2       bank
+[7:4]      4       set
+[34:8]     27      tag
+========== ======= ==================================
+
+Between the coalescer and a bank the bank bits are implied by the bank, and the request
+address is the 33-bit ``{tag, set, sector}``. A word index selects one of the eight
+32-bit words of a sector, word *w* being bits [32w+31:32w].
+
+Pipeline
+--------
+
+Edges are counted from the rising edge that takes a quad at the request port (edge 1).
+
+===== ============================================================ ===========
+Edge  Stage                                                        Level
+===== ============================================================ ===========
+1     request register, behind the one-quad skid register          coalescer
+2     all-pairs sector compare (120 pairs of 35 bits)               coalescer
+3     unique-sector select, texel-to-request map, bank sort         coalescer
+4     conflict scheduler issue register, replay queue               coalescer
+5     relay register toward ``u_bank3``, delay register toward
+      the other banks                                               top
+6     bank request register, request queue                          bank
+7     tag loop: tag read, compare, hit, fill allocate, queue pop    bank
+8     SRAM read (address taken at this edge)                        bank
+9     way select, bank response register                            bank
+10    relay register from ``u_bank3``, delay register from the
+      other banks                                                   top
+11    crossbar into the assembly window, texel group register       top
+===== ============================================================ ===========
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A quad whose unique sectors all hit and fall one per bank is taken at edge 1 and its group
+is loaded into the texel register at edge 11. ``texel_valid`` is therefore high in the 11th
+cycle after the transfer cycle, against the specification's limit of 12. Every bank has
+the same latency, so the four sectors of such a quad reach the crossbar together. One cycle
+is spare, and any stage added later comes out of it. A quad that waits in the skid
+register, shares a bank between sectors or misses is later by the cycles it waits.
+
+Coalescer
+---------
+
+Stage 2 compares every pair of the 16 sector addresses and registers the 120 equality
+bits. In stage 3 texel *i* is a request when no lower texel has the same sector. Its slot
+mask holds texel *i* and every later texel with the same sector, and its bank is
+``sector[3:2]``. Requests are listed per bank in texel order.
+
+Stage 4 is the conflict scheduler. In each cycle, every bank that holds a request-queue
+credit is given one request:
+
+1. The oldest replay entry for that bank, if there is one.
+2. Otherwise the lowest-texel request of the quad in the scheduler register that is
+   neither issued nor queued.
+
+The quad's remaining requests then move into the replay queue, lowest texel first, as
+far as entries are free. An entry freed by an issue takes a new request from the next
+cycle on, and entries written in one cycle are ordered by texel. When the quad has no
+request left outside the replay queue, the next quad enters the scheduler register in the
+following cycle. A quad whose requests do not all fit stays in the scheduler register and
+issues from there after each bank's older replay entries, while the rest of its requests
+enter the queue as entries free. Every bank therefore sees requests in quad order and, within
+a quad, in texel order, and no replay size from 8 to 24 can deadlock.
+
+A replay entry holds the full 35-bit sector address, the 16-bit slot mask and the 4-bit
+quad tag. The queue has ``REPLAY_ENTRIES`` entries (16 in this build, 8 in the second test
+build). A quad of one sector per bank issues in one cycle, and each further sector in one
+bank costs that bank one cycle.
+
+The request port uses a one-quad skid register, and ``req_ready`` is a register that means
+the skid register will be empty. It also falls while 16 quads are in flight (taken and
+group not yet left) and while the top blocks requests for an invalidation. Each taken quad
+gets the next 4-bit quad tag and sends its word indices to the top's quad record FIFO,
+one cycle after the transfer.
+
+Bank
+----
+
+Each bank holds a 4-way, 16-set slice with 128-byte lines of four 32-byte sectors. Tags,
+the per-sector valid and pending bits and the replacement pointers are flip-flops. The data
+sits in four ``fakeram7_64x256`` SRAMs, one per way, addressed by ``{set, sector}``.
+
+A request queue of 8 entries feeds the tag loop, with its head and next entry in plain
+registers. In one cycle the tag loop reads the head's set, compares the four tags, decides
+hit or miss, allocates a line and a fill-table entry on a miss, updates the tag state and
+pops the head, so back-to-back requests to one set never bubble. A way takes part in the
+compare only while one of its sectors is valid or pending.
+
+================================= ===========================================================
+Lookup                            Result
+================================= ===========================================================
+tag hit, sector valid or pending  done, counted as a hit
+tag hit, sector neither           fill entry allocated, sector pending, counted as a miss
+tag miss                          victim chosen, tag written, the line's valid bits cleared,
+                                  sector pending, fill entry allocated, counted as a miss
+================================= ===========================================================
+
+The victim is the lowest-numbered way with no valid or pending sector. When every way holds
+a line, it is the first eligible way found from the set's round-robin pointer upward. A way
+is eligible when no data FIFO entry names its line (it is not pinned) and none of its sectors
+is pending. Each line allocation sets the pointer to the way after the victim. Hits and
+sector fills of a present line leave the pointer alone.
+
+The head stalls, with no state change, when any of these holds:
+
+* The fill table is full (A0 stepping, whatever the lookup).
+* The data FIFO is full.
+* A new line is needed and no way is eligible.
+
+In the A1 stepping the first term is gated so that a head whose tag hits a valid sector
+proceeds with the fill table full (see Spare cells and the A1 respin).
+
+A popped request returns a credit toward the coalescer and enters the in-order data FIFO
+of 16 entries with its set, way, sector, slot mask and quad tag. The FIFO is twice as deep as
+the fill table because every busy fill entry has at least one FIFO entry waiting on it. With
+equal depths a full fill table would always come with a full FIFO, the head would stall on the
+FIFO anyway, and the A1 change could never take effect. An entry in the data FIFO
+pins its line, so a line with a looked-up request is never replaced. Requests still in the
+request queue pin nothing. The FIFO head reads its way's SRAM at ``{set, sector}`` in a
+cycle in which its sector is valid, its quad lies inside the top's assembly window, and no
+fill writes that way. An entry written by the tag loop can be read in the next cycle. The
+cycle after the read, the way select loads the response register with the sector, the
+slot mask and the quad tag.
+
+The fill table has 8 entries. Each entry is free, waiting to be sent, or sent, and holds
+the set, way, sector and tag of its miss. The bank sends its oldest waiting entry toward the
+L2 arbiter when it holds one of its two L2 credits. A fill is registered at the bank input
+and written to its way's SRAM in the next cycle, when the sector's valid bit is set, its
+pending bit cleared and the entry freed. A fill for an entry that is not sent is dropped and
+reported.
+
+Top
+---
+
+The top holds the crossbar and the assembly window, the quad record FIFO, the relay and
+delay registers, the L2 arbiter with the credit counter, the fill register and its fan-out,
+the register block with the invalidation control, the ring node, and the reset
+synchronizers.
+
+The quad record FIFO has 16 entries, one per quad tag, each holding the quad's 16 word
+indices. The assembly window holds the 8 oldest quads in flight, each as 16 slots of 32 bits
+with a filled mask. A response from a bank writes, for every slot in its mask, the word
+that the quad's record names for that slot, into the window entry of its quad tag. The
+head group leaves when all 16 slots are filled, counting the slots written in that same
+cycle, so one group can leave every cycle. Leaving frees the record and the window entry,
+advances the head and sends a retire pulse to the coalescer. The head tag goes to every bank
+through one register, so all four banks see the same delayed head. A bank reads no sector
+for a quad outside the 8 entries from that head, so responses never overrun the window.
+
+Every bank input from the coalescer and every bank output toward the crossbar passes one
+top register at edges 5 and 10. For ``u_bank3`` these are relay registers in the junction,
+and for the other banks they are delay registers placed where the wires need repeaters.
+The request credits from the banks take one top register on their way back.
+
+The L2 arbiter holds a 2-entry buffer per bank and returns an L2 credit to a bank when one
+of its entries leaves. It picks among banks with a buffered request in round-robin order and
+sends only while its 5-bit credit counter is above zero. The fill register takes the L2 fill
+port once and drives the data and entry to every bank, with the valid only to the bank in
+``l2_fill_id[4:3]``. The fill for ``u_bank3`` passes one more relay register, and fill
+latency need not be equal between banks.
+
+Invalidation
+~~~~~~~~~~~~
+
+A write of 1 to CONTROL.INVALIDATE starts the sequence below. It clears only when nothing
+can still use a valid bit, because a clear that lands between a request's lookup and its
+SRAM read would leave the data FIFO head waiting for a fill that never comes.
+
+1. Busy and ``block`` are set, and the coalescer stops taking quads.
+2. The controller waits 7 cycles before it trusts the idle flags. A quad taken in the last
+   open cycle shows in the record FIFO two cycles later, and the bank idle flags are
+   registered once more in the top.
+3. It waits until the coalescer is idle, the record FIFO is empty, every bank is idle (no
+   request, lookup, response or fill pending) and no L2 request is buffered, all in one
+   cycle.
+4. It pulses ``invalidate`` to the four banks through the same register stage as their
+   other inputs. Each bank clears every valid bit and nothing else.
+5. Two cycles later busy and ``block`` clear and ``req_ready`` can rise again.
+
+Registers
+---------
+
+The block is one node on the chip's register ring. Its registers are in the core domain and
+are reached through a toggle handshake from the ring node. Bit assignments and access rules
+are in *Seine-TEX interface*, Registers.
+
+====== ========= ================================================================
+Offset Name      Content
+====== ========= ================================================================
+0      CONTROL   INVALIDATE
+1      STATUS    FILL_UNEXPECTED, CREDIT_OVERFLOW, INVALIDATE_BUSY, REPLAY_FULL
+2      QUADS     texel groups delivered
+3      HITS      lookups that needed no fill
+4      MISSES    lookups that allocated a fill
+====== ========= ================================================================
+
+Memories
+--------
+
+Each of the 16 SRAMs is a ``fakeram7_64x256`` of 64 words of 256 bits, 33.25 x 46.8 um,
+with its 521 signal pins (256 read data, 256 write data, 6 address, clock, chip enable and
+write enable) on its west edge on M4. It is instantiated only through ``tex_sram_64x256``.
+Four per bank give 16 sets x 4 sectors x 4 ways x 32 bytes per bank and 32 KB in all. The
+kit ships no behavioural model for this macro, so the project keeps its own (a synchronous
+single port that writes a whole word or reads one, with the read data held otherwise). The
+kit's single timing view is typical only, with a 218 ps read from the clock, and is derated
+10% in sign-off. Every timing figure that rests on it is an estimate.
+
+The SRAM output goes only to the way select and the response register, because the read
+(218 ps typical, about 240 ps derated) is the longest part of that cycle. Each SRAM's pin
+edge faces its bank's logic with pin-access room of at least the flow's macro halo.
+
+Floorplan
+---------
+
+The outline is an L in a square box of side S. The notch at the north-east is S/2 wide and
+0.7S tall and holds the SM's shared-memory block, so no pins sit on its two edges. The
+partitions route on M1 to M6 and the top on M1 to M7, so only vertical M7 can cross a
+partition and no wire crosses one east to west. Every wide bus therefore has a route of its
+own along a channel or a top region.
+
+All four banks are one master with its signal pins on its west edge. ``u_bank1``,
+``u_bank2`` and ``u_bank3`` are placed R0 with their response pins at the south-west corner.
+``u_bank0`` is placed MX, which puts its response pins at the north end of its west edge,
+facing the open area above ``u_coalescer``. Partition pins are on M4 and M6 on east and west
+edges and on M5 on north and south edges, at least four track pitches apart.
+
+The table gives the regions at the first estimate of S = 406 um (see Outline side). All
+coordinates are estimates until the synthesized areas replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Region
+     - Place (um)
+     - Content
+   * - crossbar region
+     - x 0-42, y 0-165
+     - crossbar, assembly window, texel register, record FIFO, delay registers for
+       ``u_bank1`` and ``u_bank2``, against the texel pins
+   * - ``u_coalescer``
+     - x 3-42, y 170-310
+     - against the request pins, 3 um in from the edge so that the pins can be routed to it
+   * - open area
+     - x 3-42, y 310-364
+     - delay registers for ``u_bank0``, where its response bus turns south
+   * - L2 region
+     - x 0-203, y 364-406
+     - L2 arbiter, credit counter, fill register, against the L2 pins
+   * - west channel
+     - x 42-54, y 16-364
+     - fill bus, L2 request buses, issue buses of ``u_bank2`` and ``u_bank3``, bank control
+   * - south strip
+     - x 42-203, y 0-16
+     - ``u_bank3`` buses, under ``u_bank2``
+   * - ``u_bank2``
+     - x 54-203, y 16-126
+     - R0
+   * - ``u_bank1``
+     - x 54-203, y 138-248
+     - R0
+   * - ``u_bank0``
+     - x 54-203, y 254-364
+     - MX
+   * - junction
+     - x 203-217, y 0-121.8
+     - ``u_bank3`` relay registers, register block with the core side of the ring crossing,
+       core reset distribution register
+   * - ``u_bank3``
+     - x 217-366, y 0-110
+     - R0, flush on the south edge
+   * - band
+     - x 217-366, y 110-121.8
+     - register access between the junction and the ring node
+   * - ring region
+     - x 366-406, y 0-121.8
+     - ring node, against the ring pins
+   * - notch
+     - x 203-406, y 121.8-406
+     - outside the outline
+
+Bus routes
+~~~~~~~~~~
+
+* ``u_bank2`` sends its response straight west from its south-west corner into the crossbar
+  region, and ``u_bank1`` from its own south-west corner into the north end of that region.
+* ``u_bank0`` sends its response west into the open area, where it is registered, and then
+  south over ``u_coalescer`` on M7 into the crossbar region.
+* Everything to and from ``u_bank3`` runs through the south strip and the junction: request
+  55 wires, response 277, fill 260, L2 request 38 and control 20. The junction registers
+  each of these buses once.
+* The fill bus comes down the west channel from the L2 region to every bank and on to the
+  south strip. The L2 request buses of the four banks go up the same channel.
+* The issue buses of ``u_bank2`` and ``u_bank3`` leave ``u_coalescer`` at its south end and
+  run down the west channel.
+* The issue pins for ``u_bank0`` and ``u_bank1`` sit on the coalescer's east edge at the
+  height of those banks' request pins, so their buses only cross the west channel.
+
+Clocking
+--------
+
+``core_clk`` has one tree in each partition, built to a target insertion delay of 300 ps at
+the slow corner, and a tree in the top. The top's tree starts at the ``core_clk`` pin on the
+south edge below the west channel. It reaches each partition's clock pin earlier than the
+top's own registers by that partition's insertion delay, as given by the partition's timing
+view, so that registers on both sides of every partition port are clocked together. With
+the farthest top registers in the L2 region some 560 um from the pin, the top's insertion
+is estimated at 600 ps. Registers on the block's ports are held within the sign-off skew bar
+of their mean arrival. The SRAM clock pins are part of their bank's register tree, not of a
+separate macro tree.
+
+``ring_clk`` is asynchronous to ``core_clk`` and drives only the ring node in the ring
+region, from its pin on the south edge of that region. In the scan shift mode both clocks
+run at 100 MHz.
+
+Crossings
+~~~~~~~~~
+
+Every signal between the domains passes a ``tex_sync`` (two flip-flops) or carries data
+qualified by one. The qualified data is held from the toggle that announces it until the
+other side has answered.
+
+======================== ============= ================= ================================
+Signal                   From          To                Qualified data
+======================== ============= ================= ================================
+``ring_req_toggle``      ring          core              write, offset, write data
+``core_ack_toggle``      core          ring              read data (``core_rdata``)
+``core_rst_n`` (pin)     pin           ring              none (the ring's view of a core
+                                                         reset)
+``ring_rst_n`` (pin)     pin           core              none (the core's view of a ring
+                                                         reset)
+======================== ============= ================= ================================
+
+Each path between the domains is bounded to 1.0 ns without clock latency and has no hold
+check. The destination samples the qualified data at least two of its own cycles after the
+toggle has arrived, so the bound leaves more than a core cycle of margin.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released
+synchronously. ``core_rst_n`` enters ``u_core_reset_sync``, whose output is registered once
+more in the top (``core_rst_dist_q``) and drives the top's logic and every partition's
+``rst_n``. Each partition registers ``rst_n`` once (``rst_q``) and uses it as its
+synchronous reset. ``ring_rst_n`` enters ``u_ring_reset_sync``, which drives the ring node's
+synchronous reset. The kit's scan flip-flop has no asynchronous reset, so only the two reset
+synchronizers use asynchronous clears. In scan mode the synchronizers are bypassed and the
+tester drives the resets.
+
+``req_ready``, ``texel_valid`` and ``l2_req_valid`` are their registers ANDed with the raw
+``core_rst_n`` pin, and ``ring_out_valid`` is its register ANDed with the raw ``ring_rst_n``
+pin. These four gates are the only logic between a register and a top output, and they stop
+every port from the moment its reset pin falls. The effect of each reset, the minimum
+lengths and the release latencies are in *Seine-TEX interface*, Resets.
+
+Power grid
+----------
+
+The partitions carry a grid of M1 and M2 rails along the cell rows with M5 and M6 stripes,
+and bring VDD and VSS out as M6 pins. The top carries the same grid in its own regions and
+adds M7 straps across the whole outline, which join each partition on its M6 pins. The M7
+straps over ``u_coalescer`` leave room for ``u_bank0``'s response bus (see Channel track
+counts).
+
+Static IR drop is limited to 3% of the supply per rail for the block, and the drops of the
+levels add. The limit is shared as 1.5% to each partition, measured from its own supply
+pins, and 1.5% to the top, from the top's supply pins to the partitions' pins and the top's
+cells. For the drop analysis every SRAM counts as 6 mW, which gives 24 mW per bank and 96 mW
+for the block before the cells.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop but the synchronizer stages is a scan flip-flop. Chains never mix clocks.
+The block has 23 chains, shifted at 100 MHz.
+
+=========================== ====== ============
+Level                       Chains Clock
+=========================== ====== ============
+each bank                   4      ``core_clk``
+``u_coalescer``             4      ``core_clk``
+top core logic              2      ``core_clk``
+top ring logic              1      ``ring_clk``
+=========================== ====== ============
+
+The numbering of the chains at the top's scan ports is in *Seine-TEX interface*, Top
+ports.
+
+Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` with the test enable tied to ``scan_en``,
+so that every flip-flop shifts. They are instantiated through ``tex_clock_gate`` for the
+large enable groups (tag lines, request queue, data FIFO and replay entries, issue
+registers, window and texel registers) and inferred by synthesis with the same cell
+elsewhere.
+
+Spare cells and the A1 respin
+-----------------------------
+
+Each level carries spare-cell groups of 3% of its own cell area. A group holds a NAND2, a
+NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer and a scan flip-flop, with a
+tie cell for their inputs. Taken at the kit's x1 sizes (x2 for the buffer) a group covers
+1.21 um2. The groups lie on a grid fine enough that every flip-flop has one within 25 um.
+Spare flip-flops hang on an ungated leaf of their partition's tree and are stitched into a
+scan chain in A0 with D tied, so a flip-flop used in A1 is clocked every cycle and still
+scanned.
+
+The number of groups per level is the larger of the two rules:
+
+.. math::
+
+   N = \max\left(\left\lceil \frac{0.03\,A_{cells}}{1.21\ \mu m^2} \right\rceil,\;
+       \left\lceil \frac{A_{logic}}{(25\ \mu m)^2} \right\rceil\right)
+
+With the first cell-area estimates (2,600, 2,700 and 4,000 um2) the area rule sets the
+count at 65 groups per bank, 67 in the coalescer and 100 in the top, which places them far
+closer than 25 um. These are estimates until synthesis.
+
+The A1 stepping adds two changes to the routed A0 databases, each within 30 gates, built
+only from spares, with placement and every layer below M1 unchanged:
+
+``tex_bank``
+   With the fill table full, a head whose tag hits a valid sector proceeds. The stall term
+   becomes ``fill_table_full & ~(tag_hit & sector_valid)``, about three gates. The tag
+   compare's hit and sector-valid signals are the latest in the tag loop, so A0 keeps at
+   least 120 ps of setup slack on every path from them through the pop to its sinks (queue
+   head and next entry, credit return, data FIFO write) and places a spare group within
+   10 um of the pop logic.
+
+``tex_coalescer``
+   STATUS.REPLAY_FULL becomes a sticky flag, set when the replay queue fills and cleared by
+   a write of 1. A0 already carries its path: the ``status_replay_full`` output register
+   (holding 0), its top register, the STATUS bit that reads 0, and the ``status_clear``
+   input register. The change is a spare flip-flop with about three gates in front of it.
+
+Each change is proved equal to the patched RTL and signed off again with the same limits.
+An XOR of every layer below M1 against the A0 GDS must be empty.
+
+Derived sizes and margins
+-------------------------
+
+Figures in this section follow from the kit's files and the first estimates. Those marked
+as estimates rest on areas, lengths or the typical-only SRAM view and will be replaced
+from synthesis and layout.
+
+Credit loops against queue depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit loop must be no longer, in cycles, than the number of entries it guards for its
+consumer to send one item per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 10 10
+
+   * - Loop
+     - Registers, in order
+     - Length
+     - Entries
+   * - coalescer to bank request queue
+     - issue register, top register, bank queue entry, pop and credit register, top
+       register, coalescer credit input, credit counter
+     - 7
+     - 8
+   * - bank to L2 arbiter buffer
+     - bank L2 register, top buffer entry, arbiter output and credit register, bank
+       credit input, bank credit counter (two more relay registers for ``u_bank3``)
+     - 5 (7)
+     - 2
+   * - quad tags and in-flight count
+     - transfer, texel register 10 edges later (its valid is the retire pulse),
+       coalescer retire input, in-flight count and ``req_ready``
+     - 13
+     - 16
+
+The request queue of 8 covers its 7-cycle loop with one entry to spare, so each bank can
+take one request every cycle, which is the peak rate. The quad tags and record FIFO of 16
+cover the 13 quads in flight at peak with 3 to spare, so a conflict-free stream is never
+held by the in-flight limit. The L2 buffer of 2 lets one bank send at most two L2 requests
+every 5 cycles (every 7 for ``u_bank3``). The four banks together can still give the L2 port one request per
+cycle, and a bank's miss rate is bounded anyway by its 8 fill-table entries over the L2
+round trip.
+
+Assembly window
+~~~~~~~~~~~~~~~
+
+After the edge at which the head register advances, its register toward the banks, the
+bank's input register, the SRAM read, the bank response register, the top's response
+register and the window write follow at one edge each, so the loop is six edges long. When a long miss has let
+the other banks fill the window, the head then moves once per cycle, and the first quad
+beyond the old window must arrive by the time the head reaches it:
+
+.. math::
+
+   W \ge L_{window} = 6
+
+The window holds W = 8 groups, 2 more than the loop needs. The record FIFO is larger than
+the window because it also covers quads still in the coalescer and the banks.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every hop between two partitions passes one top register, so each partition port has a
+full cycle shared between the partition's side and the top's side. Each partition's SDC
+gives its ports an input and an output delay equal to the top's share *O*, leaving
+*I* = T - O inside.
+
+================= ========== ==============================================================
+Term              Value      Source
+================= ========== ==============================================================
+T                 1,000 ps   clock period
+U                 30 ps      setup uncertainty, the specification's
+t_cq              100 ps     scan flip-flop clock to output at SS, the kit's tables at
+                             about 3 fF
+t_su              30 ps      scan flip-flop setup at SS with 20 to 80 ps slews
+t_clk             60 ps      5% OCV on each side of about 600 ps of top clock insertion
+                             (estimate)
+d                 1.0 ps/um  repeated M4 wire at SS, BUFx4f about every 110 um (estimate
+                             from the kit's SS buffer tables and the platform's layer RC,
+                             0.8 ps/um on M6)
+================= ========== ==============================================================
+
+For a partition output the top's side is the wire to the top register and its setup, and
+for an input it is the top register's clock-to-output and the wire:
+
+.. math::
+
+   O \ge t_{su} + t_{clk} + d\,L_{out}, \qquad O \ge t_{cq} + t_{clk} + d\,L_{in}
+
+   I - U \ge t_{cq} + t_{int} \ \text{(outputs)}, \qquad I - U \ge t_{int} + t_{su} \ \text{(inputs)}
+
+With O = 650 ps and I = 350 ps the top may run up to 560 um of wire to a partition output
+and 490 um from a partition input, and the partition keeps 220 ps (outputs) and 290 ps
+(inputs) for its own wire between pin and flip-flop. The longest top wires in the floorplan
+are estimated below, all within the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Top wire
+     - Length
+     - Limit
+   * - ``u_coalescer`` issue outputs to the ``u_bank3`` relay
+     - 340 um
+     - 560 um
+   * - ``u_bank0`` event outputs to the register block in the junction
+     - 400 um
+     - 560 um
+   * - ``u_bank2`` L2 request outputs to the L2 region
+     - 300 um
+     - 560 um
+   * - fill register to the ``u_bank2`` fill inputs
+     - 300 um
+     - 490 um
+   * - reset distribution register to the ``u_bank0`` ``rst_n`` input
+     - 300 um
+     - 490 um
+
+Without its junction relay, ``u_bank3``'s L2 credit input would be about 500 um from the
+arbiter, beyond the 490 um limit, which is why the junction registers the L2 request bus
+and its credit like the other ``u_bank3`` buses.
+
+Two groups of ports differ. The coalescer's request inputs see the top's 400 ps input delay
+plus the few micrometres from the pins, and its ``req_ready`` output feeds the top's AND
+gate before the 400 ps output delay. Their budgets are:
+
+================================================ ============= ==============
+Ports                                            Input delay   Output delay
+================================================ ============= ==============
+``u_coalescer`` ``req_valid``, ``req_sector``,   420 ps
+``req_word``
+``u_coalescer`` ``req_ready``                                  450 ps
+every other partition port                       650 ps        650 ps
+================================================ ============= ==============
+
+Top-internal hops between two top registers have T - U - t_cq - t_su - t_clk = 780 ps,
+which covers the 540 um from the fill register to the ``u_bank3`` fill relay and the same
+from the ``u_bank3`` L2 relay to the L2 region. The ``u_bank3`` response relay leaves about
+610 ps for the crossbar after its 170 um to the crossbar region.
+
+Pin counts against edge lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins at four track pitches give 1/0.192 + 1/0.256 = 9.1 pins/um on an east or west edge
+(M4 and M6) and 1/0.192 = 5.2 pins/um on a north or south edge (M5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 12 32
+
+   * - Edge and group
+     - Pins
+     - Needed
+     - Given
+     - Place
+   * - top west, request
+     - 610
+     - 67 um
+     - 140 um
+     - beside ``u_coalescer``
+   * - top west, texel
+     - 513
+     - 56 um
+     - 165 um
+     - beside the crossbar region
+   * - top north of the west leg, L2
+     - 304
+     - 58 um
+     - 203 um
+     - above the L2 region
+   * - top south, ring with its clock and reset
+     - 103
+     - 20 um
+     - 40 um
+     - below the ring region
+   * - top south, core clock, core reset and test
+     - 50
+     - 10 um
+     - 20 um
+     - below the west channel and the south strip
+   * - bank west
+     - 650
+     - 71 um
+     - 110 um
+     - every bank pin
+   * - coalescer west
+     - 610
+     - 67 um
+     - 140 um
+     - request pins
+   * - coalescer east
+     - 285
+     - 31 um
+     - 140 um
+     - issue, record, control
+
+Channel track counts
+~~~~~~~~~~~~~~~~~~~~
+
+A vertical channel offers M3, M5 and M7 at 64.2 tracks/um, and a horizontal channel M2 (7
+tracks per row), M4 and M6 at 62.4 tracks/um. Wire counts come from the port widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 46 10
+
+   * - Channel
+     - Width
+     - Tracks
+     - Busiest wires
+     - Use
+   * - west channel, at the south end of ``u_coalescer``
+     - 12 um
+     - 771
+     - fill 261, L2 requests of ``u_bank2`` and ``u_bank3`` 76, their issue buses 110,
+       control of ``u_bank0`` and ``u_bank1`` 40, about 490
+     - 64%
+   * - west channel, at the south end of ``u_bank0``
+     - 12 um
+     - 771
+     - fill 263, L2 requests 4 x 38, control of ``u_bank0`` 20, about 435
+     - 56%
+   * - ``u_bank2`` to ``u_bank1``
+     - 12 um
+     - 749
+     - no bus
+     - 0%
+   * - ``u_bank1`` to ``u_bank0``
+     - 6 um
+     - 374
+     - no bus
+     - 0%
+   * - south strip
+     - 16 um
+     - 998
+     - ``u_bank3`` request 55, response 277, fill 260, L2 38, control 20, about 650
+     - 65%
+   * - band above ``u_bank3``
+     - 11.8 um
+     - 736
+     - register access and its crossing, 44
+     - 6%
+   * - M7 over ``u_coalescer``
+     - 39 um
+     - 609
+     - ``u_bank0`` response 277
+     - 45%
+
+The M7 column over ``u_coalescer`` shares its tracks with the top's M7 supply straps, which
+must therefore take less than half of them there. With ``u_bank0`` placed R0 and a 6 um
+west channel, the cut at ``u_bank0``'s south end would carry the fill bus, ``u_bank0``'s
+response, three L2 request buses and bank control, about 670 wires against 385 tracks.
+The two plain channels between banks carry no bus and stay as routing reserve.
+
+Outline side
+~~~~~~~~~~~~
+
+The bank and coalescer areas follow from their cell areas and utilizations, with the SRAMs
+counted in the bank's:
+
+.. math::
+
+   A_{bank} = \frac{4 A_{sram} + A_{cells,bank}}{0.54}, \quad
+   w_{bank} = \frac{A_{bank}}{h_{bank}}, \quad
+   w_{col} = 3\ \mu m + \frac{A_{cells,coal}/0.50}{h_{coal}}
+
+where the bank height is set by two SRAMs stacked with their halos and the coalescer height
+by the request pins. S is the smallest side that satisfies all four bounds:
+
+.. math::
+
+   S \ge 2\,(w_{col} + c_{west} + w_{bank})
+
+   S \ge w_{col} + c_{west} + 2\,w_{bank} + w_{junction} + w_{ring}
+
+   S \ge h_{strip} + 3\,h_{bank} + c_{21} + c_{10} + h_{L2}
+
+   S \ge (h_{bank} + 6\ \mu m)/0.3
+
+The first is the west leg, which must hold the west column, the west channel and a bank
+left of the notch. The second is the south leg, the third the west leg's stack, and the
+fourth keeps ``u_bank3`` under the notch with a 6 um band above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Quantity
+     - Value
+     - Status
+   * - A_sram
+     - 1,556 um2
+     - kit
+   * - A_cells,bank and A_bank
+     - 2,600 um2 and 16,341 um2
+     - estimate
+   * - h_bank and w_bank
+     - 110 um and 149 um
+     - estimate
+   * - A_cells,coal and h_coal
+     - 2,700 um2 and 140 um
+     - estimate
+   * - w_col
+     - 42 um
+     - estimate
+   * - c_west, c_21 and c_10
+     - 12, 12 and 6 um
+     - chosen
+   * - w_junction, w_ring, h_strip and h_L2
+     - 14, 33, 16 and 26 um
+     - estimate
+   * - the four bounds
+     - 406, 399, 390 and 387 um
+     - estimate
+   * - S
+     - 406 um
+     - estimate
+
+The west leg binds, so the ring region and the L2 region take the slack (40 um and 42 um).
+S is fixed at RTL freeze from the synthesized areas by the same formulas.
+
+Reference model
+---------------
+
+``model/tex_model.py`` gives, for a sequence of quads and a memory function, each quad's 16
+expected texel words, its unique sectors and per-bank requests with slot masks, the cycle in
+which the scheduler issues each request for a given ``REPLAY_ENTRIES``, and each request's
+hit or miss in its bank. ``python3 model/tex_model.py --selftest`` checks it on hand-worked
+cases and exits with 1 if any differs.
+
+The model leaves out the timing that the banks and the top add. Its issue cycles assume a
+credit for every bank at all times and quads reaching the scheduler back to back, so they
+hold only while no credit, window or in-flight limit binds. Its cache completes each fill at
+the lookup and never pins a line or holds a sector pending, so it skips none of the ways
+that the block must skip. Its hit and miss counts equal the block's whenever no tag miss
+finds the way named by the round-robin pointer pinned or pending, and it says nothing about
+stalls, the fill table or the difference between A0 and A1.
