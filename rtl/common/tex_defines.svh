@@ -3,7 +3,7 @@
 
 // replay queue size, 8 to 24; a second bench build overrides it
 `ifndef TEX_REPLAY_ENTRIES
-`define TEX_REPLAY_ENTRIES 16
+`define TEX_REPLAY_ENTRIES 8
 `endif
 
 `endif
