@@ -1,0 +1,34 @@
+.PHONY: synth-tex_bank synth-tex_coalescer synth-tex_cache FORCE
+
+# sources of each level; the top reads only the partitions' port lists
+common_rtl := $(sort $(wildcard rtl/common/*.sv))
+rtl_includes := $(wildcard rtl/common/*.svh)
+tex_bank_rtl := $(common_rtl) $(sort $(wildcard rtl/bank/*.sv))
+tex_coalescer_rtl := $(common_rtl) $(sort $(wildcard rtl/coalescer/*.sv))
+tex_cache_rtl := $(common_rtl) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/tex_bank.sv rtl/coalescer/tex_coalescer.sv
+
+synth_inputs = $($(1)_rtl) $(rtl_includes) constraints/$(1).sdc constraints/$(1).func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+
+synthesize = gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $($(1)_rtl) > $(BUILD)/$(1)/synth/$(1).log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$(1)/synth/$(1).log; exit 1; }
+
+synth: synth-tex_bank synth-tex_coalescer synth-tex_cache
+
+synth-tex_bank: $(BUILD)/tex_bank/synth/tex_bank.v
+synth-tex_coalescer: $(BUILD)/tex_coalescer/synth/tex_coalescer.v
+synth-tex_cache: $(BUILD)/tex_cache/synth/tex_cache.v
+
+# content stamps, rewritten only when an input changes
+$(BUILD)/%/synth/inputs.sha256: FORCE
+	@$(call stamp,$@,$(call synth_inputs,$*))
+
+$(BUILD)/tex_bank/synth/tex_bank.v: $(BUILD)/tex_bank/synth/inputs.sha256
+	$(call synthesize,tex_bank)
+
+$(BUILD)/tex_coalescer/synth/tex_coalescer.v: $(BUILD)/tex_coalescer/synth/inputs.sha256
+	$(call synthesize,tex_coalescer)
+
+$(BUILD)/tex_cache/synth/tex_cache.v: $(BUILD)/tex_cache/synth/inputs.sha256
+	$(call synthesize,tex_cache)
+
+FORCE:
