@@ -1,0 +1,233 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set level $::env(LEVEL)
+set stage_dir $::env(STAGE_DIR)
+source [file dirname [info script]]/settings/$level.tcl
+
+# technology and cell views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram7_64x256.lef]
+
+# slow corner, every threshold flavor the netlist may use
+source $platform/liberty_suppressions.tcl
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# cells kept out of repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_R
+set sram_master fakeram7_64x256
+
+proc read_netlist {} {
+  global tech_lef cell_lefs level
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $level
+  read_constraints
+}
+
+# cell area with every flop counted at its scan twin, and the macros found by master
+proc design_areas {macro_masters} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macro_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master getName] in $macro_masters} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [list $macro_area [expr {$cell_area + [scan_swap_growth $block]}]]
+}
+
+proc read_stage {stage} {
+  global level
+  read_db $::env(BUILD_DIR)/$level/$stage/$level.odb
+}
+
+proc read_constraints {} {
+  global platform dont_use_cells
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {} {
+  global level stage_dir
+  file mkdir $stage_dir
+  write_db $stage_dir/$level.odb
+  write_def $stage_dir/$level.def
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# scan twins
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavor]} {
+    return SDFHx${drive}_ASAP7_75t_$flavor
+  }
+  return ""
+}
+
+proc is_synchronizer {inst_name} {
+  return [regexp {stage[12]_q} $inst_name]
+}
+
+proc scan_swap_growth {block} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set growth 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin eq "" || [is_synchronizer [$inst getName]]} {
+      continue
+    }
+    set twin_master [$db findMaster $twin]
+    set growth [expr {$growth + double([$twin_master getWidth] - [$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  return $growth
+}
+
+# macro placement on tracks
+# the origin moves from the wanted place, in the given direction, to the first point where
+# the first pin of each pin layer lies on a track of that layer
+proc macro_on_track {inst orient x y direction} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && ![dict exists $pins [$layer getName]]} {
+          dict set pins [$layer getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  set origin_x [expr {round($x * $dbu)}]
+  set origin_y [expr {round($y * $dbu)}]
+  set step [expr {$direction eq "down" ? -1 : 1}]
+  foreach axis {x y} {
+    set checks {}
+    dict for {name point} $pins {
+      set layer [$tech findLayer $name]
+      set grid [$block findTrackGrid $layer]
+      lassign $point pin_x pin_y
+      if {$axis eq "y" && [$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] track_origin count pitch
+        set offset [expr {$orient in {MX R180} ? $height - $pin_y : $pin_y}]
+      } elseif {$axis eq "x" && [$layer getDirection] eq "VERTICAL"} {
+        lassign [$grid getGridPatternX 0] track_origin count pitch
+        set offset [expr {$orient in {MY R180} ? $width - $pin_x : $pin_x}]
+      } else {
+        continue
+      }
+      lappend checks [list $offset $track_origin $pitch]
+    }
+    set value [set origin_$axis]
+    for {set tries 0} {$tries < 4000} {incr tries} {
+      set aligned 1
+      foreach check $checks {
+        lassign $check offset track_origin pitch
+        if {(($value + $offset - $track_origin) % $pitch) != 0} {
+          set aligned 0
+        }
+      }
+      if {$aligned} {
+        break
+      }
+      incr value $step
+    }
+    if {!$aligned} {
+      error "no on-track place for [$inst getName] near $x $y"
+    }
+    set origin_$axis $value
+  }
+  return [list [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}]]
+}
+
+# clock root of a register pin, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}

@@ -1,0 +1,85 @@
+source [file dirname [info script]]/common.tcl
+
+read_netlist
+
+# core size from the netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [design_areas $sram_master] macro_area cell_area
+set logic_area [expr {$cell_area * (1.0 + $spare_share + $growth_allowance)}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {($macro_area + $logic_area) / ($target_utilization * $core_height)}]
+set core_sites [expr {int(ceil($core_width / $site_width))}]
+puts "floorplan: cells [format %.1f $cell_area] um2, srams [format %.1f $macro_area] um2,\
+  core [format %.2f [expr {$core_sites * $site_width}]] x [format %.2f $core_height] um"
+
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_layers
+
+# sram columns
+# both columns face the channel between them, which holds the fill register, the way select
+# and the response register; the lower sram of each column is flipped so that the read data
+# pins of all four gather around the middle
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+
+set east_x [snap_down [expr {$core_ux - $sram_width}] $core_lx $site_width]
+set west_x [snap_down [expr {$east_x - $channel_width - $sram_width}] $core_lx $site_width]
+set slots [list \
+  [list $west_x north MY] \
+  [list $east_x north R0] \
+  [list $west_x south R180] \
+  [list $east_x south MX]]
+
+foreach sram $srams slot $slots {
+  lassign $slot x row orient
+  if {$row eq "north"} {
+    set location [macro_on_track $sram $orient $x [expr {$core_uy - $sram_height}] down]
+  } else {
+    set location [macro_on_track $sram $orient $x $core_ly up]
+  }
+  place_macro -macro_name [$sram getName] -location $location -orientation $orient -exact
+  $sram setPlacementStatus FIRM
+}
+
+# keep-outs
+# rows are cut by one margin on both sides, so the west column also keeps the pin-side
+# margin on its back edge
+cut_rows -endcap_master $tap_master -halo_width_x $sram_halo_pin_side -halo_width_y $sram_halo
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master
+
+# grid and pins
+source [file dirname [info script]]/pdn_partition.tcl
+
+set die_uy [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set response_top [expr {$die_uy * $response_pin_span}]
+set response_pins [get_ports {resp_valid resp_data* resp_mask* resp_quad*}]
+set other_pins {}
+foreach port [get_ports *] {
+  if {[lsearch -exact $response_pins $port] < 0} {
+    lappend other_pins $port
+  }
+}
+set_io_pin_constraint -pin_names $response_pins -region left:0-$response_top
+set_io_pin_constraint -pin_names $other_pins -region left:$response_top-$die_uy
+place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
+  -corner_avoidance $core_margin
+
+source [file dirname [info script]]/scan_swap.tcl
+connect_supplies
+save_stage

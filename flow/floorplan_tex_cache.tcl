@@ -1,0 +1,138 @@
+source [file dirname [info script]]/common.tcl
+
+foreach lef $::env(BLOCK_LEFS) {
+  lappend cell_lefs $lef
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
+}
+read_netlist
+
+# partitions by master
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {tex_bank tex_coalescer}} {
+    dict set partitions [$inst getName] $inst
+  }
+}
+set bank_master [[dict get $partitions u_bank0] getMaster]
+set coalescer_master [[dict get $partitions u_coalescer] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set coalescer_width [expr {[$coalescer_master getWidth] / double($dbu)}]
+set coalescer_height [expr {[$coalescer_master getHeight] / double($dbu)}]
+
+# floorplan table
+set column_east [expr {$coalescer_inset + $coalescer_width}]
+set bank_x [expr {$column_east + $west_channel}]
+set bank2_y $south_strip
+set bank1_y [expr {$bank2_y + $bank_height + $lower_bank_channel}]
+set bank0_y [expr {$bank1_y + $bank_height + $upper_bank_channel}]
+set junction_x [expr {$bank_x + $bank_width}]
+set bank3_x [expr {$junction_x + $junction_width}]
+set ring_x [expr {$bank3_x + $bank_width}]
+set coalescer_y [expr {$texel_span + $coalescer_gap}]
+
+# smallest square box for this table
+set least_side [expr {max(2.0 * ($bank_x + $bank_width), \
+  $ring_x + $least_ring_region, \
+  $bank0_y + $bank_height + $least_l2_region, \
+  ($bank_height + 6.0) / 0.3)}]
+puts "floorplan: banks [format %.2f $bank_width] x [format %.2f $bank_height] um,\
+  coalescer [format %.2f $coalescer_width] x [format %.2f $coalescer_height] um,\
+  least side [format %.1f $least_side] um, side $die_side um"
+if {$die_side < $least_side} {
+  error "the outline of side $die_side um cannot hold the floorplan table, which needs $least_side um"
+}
+if {$coalescer_y + $coalescer_height + $least_response_opening > $bank0_y + $bank_height} {
+  error "the coalescer reaches the response pins of u_bank0"
+}
+
+# L outline, notch at the north-east
+set side $die_side
+set notch_x [expr {$side / 2.0}]
+set notch_y [expr {0.3 * $side}]
+set m $core_margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $side 0 $side $notch_y $notch_x $notch_y $notch_x $side 0 $side] \
+  -core_area [list $m $m [expr {$side - $m}] $m [expr {$side - $m}] [expr {$notch_y - $m}] \
+    [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$side - $m}] $m [expr {$side - $m}]]
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_layers
+
+# the notch is closed on every layer and to placement
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+      [expr {round($side * $dbu)}] [expr {round($side * $dbu)}]
+  }
+}
+create_blockage -region [list $notch_x $notch_y $side $side]
+
+# partitions
+# the banks stack from the south strip up, each channel taken from the bank below it as
+# placed on its tracks, so that no channel grows past the table
+proc place_partition {inst x y orient direction} {
+  set location [macro_on_track $inst $orient $x $y $direction]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  return [expr {[$box yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set bank2_top [place_partition [dict get $partitions u_bank2] $bank_x $bank2_y R0 up]
+set bank1_top [place_partition [dict get $partitions u_bank1] $bank_x [expr {$bank2_top + $lower_bank_channel}] R0 down]
+set bank0_top [place_partition [dict get $partitions u_bank0] $bank_x [expr {$bank1_top + $upper_bank_channel}] MX down]
+place_partition [dict get $partitions u_bank3] $bank3_x 0 R0 up
+place_partition [dict get $partitions u_coalescer] $coalescer_inset $coalescer_y R0 up
+
+# row pieces under 14 um beside a partition would get no tap
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width 14
+
+# top regions
+# The regions record the floorplan table's top areas and hold no cells: repair buffers join
+# the region of the cell that they are cut from, which pinned long buses to one end.
+proc add_region {name box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+add_region junction [list $junction_x 0 $bank3_x $notch_y]
+add_region ring [list $ring_x 0 $side $notch_y]
+add_region l2 [list 0 $bank0_top $notch_x $side]
+
+# grid and pins
+source [file dirname [info script]]/pdn_top.tcl
+
+set west_pins {}
+foreach pattern {req_* texel_*} {
+  lappend west_pins {*}[get_ports $pattern]
+}
+set l2_pins [get_ports l2_*]
+set ring_pins [get_ports ring_*]
+set south_pins {}
+foreach port [get_ports *] {
+  if {[lsearch -exact [concat $west_pins $l2_pins $ring_pins] $port] < 0} {
+    lappend south_pins $port
+  }
+}
+set_io_pin_constraint -pin_names [get_ports texel_*] -region left:0-$texel_span
+set_io_pin_constraint -pin_names [get_ports req_*] -region \
+  left:$coalescer_y-[expr {$coalescer_y + $coalescer_height}]
+set_io_pin_constraint -pin_names $l2_pins -region top:0-$notch_x
+set_io_pin_constraint -pin_names $ring_pins -region bottom:$ring_x-$side
+set_io_pin_constraint -pin_names $south_pins -region bottom:$column_east-$ring_x
+place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
+  -corner_avoidance $core_margin
+
+source [file dirname [info script]]/scan_swap.tcl
+connect_supplies
+save_stage

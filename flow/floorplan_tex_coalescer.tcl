@@ -1,0 +1,42 @@
+source [file dirname [info script]]/common.tcl
+
+read_netlist
+
+# core size from the netlist, at a fixed height
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [design_areas {}] macro_area cell_area
+set logic_area [expr {$cell_area * (1.0 + $spare_share + $growth_allowance)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$logic_area / ($target_utilization * $core_height)}]
+set core_sites [expr {int(ceil($core_width / $site_width))}]
+puts "floorplan: cells [format %.1f $cell_area] um2,\
+  core [format %.2f [expr {$core_sites * $site_width}]] x [format %.2f $core_height] um"
+
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_layers
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master
+
+# grid and pins
+source [file dirname [info script]]/pdn_partition.tcl
+
+# requests west, issue buses east toward the banks, the rest south toward the crossbar
+set request_pins [get_ports {req_*}]
+set issue_pins [get_ports {issue_*}]
+set south_pins {}
+foreach port [get_ports *] {
+  if {[lsearch -exact $request_pins $port] < 0 && [lsearch -exact $issue_pins $port] < 0} {
+    lappend south_pins $port
+  }
+}
+set_io_pin_constraint -pin_names $request_pins -region left:*
+set_io_pin_constraint -pin_names $issue_pins -region right:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
+  -corner_avoidance $core_margin
+
+source [file dirname [info script]]/scan_swap.tcl
+connect_supplies
+save_stage

@@ -1,0 +1,23 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(DEF)
+
+# cells and macros over the supply straps, without signal wires, at most 1600 pixels a side
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set side [expr {max([$die dx], [$die dy]) / double($dbu)}]
+save_image -resolution [expr {$side / 1600.0}] \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Clock false} \
+  $::env(IMAGE)

@@ -1,0 +1,164 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  inv0 INVx1_ASAP7_75t_R
+  inv1 INVx1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+}
+
+# group count from the cell area
+set cell_area 0.0
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[is_scan_flop $inst] || [is_synchronizer [$inst getName]]} {
+    lappend flops $inst
+  }
+}
+set group_area 0.0
+foreach {role name} $spare_cells {
+  set master [$db findMaster $name]
+  set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+# the margin covers the buffers and resizing still to come
+set group_count [expr {int(ceil($spare_share * (1.0 + $spare_margin) * $cell_area / $group_area))}]
+
+# free places: row area outside macros and their keep-outs
+proc in_rows {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set pitch [expr {min($spare_reach, sqrt(($core_ux - $core_lx) * ($core_uy - $core_ly) / $group_count))}]
+while {1} {
+  set places {}
+  for {set y [expr {$core_ly + $pitch / 2}]} {$y < $core_uy} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {$core_lx + $pitch / 2}]} {$x < $core_ux} {set x [expr {$x + $pitch}]} {
+      if {[in_rows $x $y]} {
+        lappend places [list $x $y]
+      }
+    }
+  }
+  if {[llength $places] >= $group_count} {
+    break
+  }
+  set pitch [expr {$pitch * 0.95}]
+}
+
+# one group beside the loads of the anchor net, which the A1 change will cut into
+if {[info exists spare_anchor_net]} {
+  set net [$block findNet $spare_anchor_net]
+  if {$net eq "NULL"} {
+    error "spares: no net $spare_anchor_net"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  set anchor [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+  lappend places $anchor
+  puts "spares: anchor group at [format {%.1f %.1f} {*}$anchor] for $loads loads of $spare_anchor_net"
+}
+
+# cover every flop
+proc nearest {places x y} {
+  set best 1e9
+  foreach place $places {
+    lassign $place px py
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+  }
+  return $best
+}
+# flops still move when they are legalized, most in the narrow channels of the top
+set margin 10.0
+foreach flop $flops {
+  lassign [inst_center $flop] x y
+  if {[nearest $places $x $y] > $spare_reach - $margin} {
+    lappend places [list $x $y]
+  }
+}
+
+# a spare flop takes the ungated clock of the nearest flop, so that it is clocked every cycle
+proc nearest_clock {flops x y} {
+  set best 1e9
+  set clock ""
+  foreach flop $flops {
+    lassign [inst_center $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set clock [clock_root [$flop findITerm CLK]]
+    }
+  }
+  return $clock
+}
+
+# build the groups
+set tie_cell [lindex $spare_cells end]
+set group 0
+foreach place $places {
+  lassign $place x y
+  set row_y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
+  set cell_x $x
+  set tie [odb::dbInst_create $block [$db findMaster $tie_cell] spare_${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
+  [$tie findITerm L] connect $tie_net
+  foreach {role name} $spare_cells {
+    if {$role eq "tie"} {
+      set inst $tie
+    } else {
+      set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group}_$role]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+          $iterm connect $tie_net
+        }
+      }
+    }
+    if {$role eq "flop"} {
+      [$inst findITerm CLK] connect [$block findNet [nearest_clock $flops $x $y]]
+      [$inst findITerm SE] connect [$block findNet scan_en]
+    } else {
+      set_dont_touch [$inst getName]
+    }
+    $inst setLocation [expr {round($cell_x * $dbu)}] [expr {round($row_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set cell_x [expr {$cell_x + [[$inst getMaster] getWidth] / double($dbu)}]
+  }
+  incr group
+}
+puts "spares: $group groups of [format %.2f $group_area] um2 for [format %.1f $cell_area] um2 of cells,\
+  grid pitch [format %.1f $pitch] um"
