@@ -46,13 +46,17 @@
       "+test=registers +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
-      "+test=reset_both +seed=10"
+      "+test=reset_both +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tex_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "tex_bank",
+    "tex_coalescer"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,7 +41,9 @@
       "+test=registers +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
-      "+test=reset_both +seed=10"
+      "+test=reset_both +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ],
     "instance": "dut.u_coalescer"
   },

@@ -5,7 +5,7 @@ The specification was reviewed before any design work by engineers who had no pa
 and worked from the requirements and the specification alone. Each finding was shown with
 a concrete failing case, and the specification was then fixed. Findings 12 to 14 come from
 a second reading of the fixed specification. Bench runs are named as in the testbench, and
-the second build ``bench-replay8`` is the same testbench with ``REPLAY_ENTRIES`` = 8.
+the second build ``bench-replay16`` is the same testbench with ``REPLAY_ENTRIES`` = 16, the planned size, while the default build runs at the chosen 8.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ the second build ``bench-replay8`` is the same testbench with ``REPLAY_ENTRIES``
      - serious
      - A quad that does not fit stays in the scheduler register and issues from there after
        each bank's older entries, while its other requests enter the queue as entries free.
-     - ``conflicts`` and ``bench-replay8`` (16 sectors in one bank, four in every bank)
+     - ``conflicts`` and ``bench-replay16`` (16 sectors in one bank, four in every bank)
    * - 3
      - With ``req_ready`` registered, a quad is taken in the cycle in which the scheduler
        holds an older quad and stages 1 to 3 are full, so it overwrites one of them.
@@ -93,7 +93,7 @@ the second build ``bench-replay8`` is the same testbench with ``REPLAY_ENTRIES``
        queue, so a bank's oldest entry cannot be found.
      - minor
      - Replay entries hold the full sector address.
-     - ``conflicts`` and ``bench-replay8`` (entries of several banks at once)
+     - ``conflicts`` and ``bench-replay16`` (entries of several banks at once)
    * - 10
      - The SRAM was counted with 518 signal pins. Its LEF has 256 + 256 + 6 + 3 = 521.
      - minor

@@ -90,9 +90,11 @@ issues from there after each bank's older replay entries, while the rest of its 
 enter the queue as entries free. Every bank therefore sees requests in quad order and, within
 a quad, in texel order, and no replay size from 8 to 24 can deadlock.
 
-A replay entry holds the full 35-bit sector address, the 16-bit slot mask and the 4-bit
-quad tag. The queue has ``REPLAY_ENTRIES`` entries (16 in this build, 8 in the second test
-build). A quad of one sector per bank issues in one cycle, and each further sector in one
+A replay entry holds the full sector address, the 16-bit slot mask and the 4-bit
+quad tag. The queue has ``REPLAY_ENTRIES`` entries. Trial synthesis gave 20,484 cells for the
+coalescer at 8 entries and about 890 cells more for each further entry (27,701 at 16), so the
+size is set to 8, the value nearest the estimate of 21,000 cells. The second test build runs
+at the planned 16. A quad of one sector per bank issues in one cycle, and each further sector in one
 bank costs that bank one cycle.
 
 The request port uses a one-quad skid register, and ``req_ready`` is a register that means

@@ -1,0 +1,1803 @@
+`timescale 1ns/1ps
+
+module tex_cache_tb;
+
+  typedef logic [34:0] sector_t;
+  typedef sector_t sector_list_t [$];
+
+  typedef struct packed {
+    logic [559:0] sector;
+    logic [47:0]  word;
+  } quad_t;
+
+  typedef struct packed {
+    quad_t       quad;
+    logic [31:0] number;
+    logic [31:0] accepted;
+    logic [7:0]  gen_low;
+    logic        measured;
+  } record_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic        ack;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } packet_t;
+
+  localparam logic [6:0] NODE_ID = 7'h2d;
+  localparam int CONTROL = 0;
+  localparam int STATUS = 1;
+  localparam int QUADS = 2;
+  localparam int HITS = 3;
+  localparam int MISSES = 4;
+  localparam int MAX_FAILS = 10;
+  localparam int STALL_LIMIT = 3000;
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 1.0;
+  real ring_period = 10.01;
+  real ring_phase = 3.737;
+  int unsigned cycle_limit = 100000;
+
+  // clocks, resets and ports
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [559:0] req_sector = '0;
+  logic [47:0]  req_word = '0;
+  logic         texel_valid;
+  logic [511:0] texel_data;
+
+  logic         l2_req_valid;
+  logic [34:0]  l2_req_sector;
+  logic [4:0]   l2_req_id;
+  logic         l2_credit_q = 1'b0;
+  logic         l2_fill_valid_q = 1'b0;
+  logic [4:0]   l2_fill_id = '0;
+  logic [255:0] l2_fill_data = '0;
+
+  // the L2 side is reset together with the core
+  wire l2_req_credit = l2_credit_q & core_rst_n;
+  wire l2_fill_valid = l2_fill_valid_q & core_rst_n;
+
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_write = 1'b0;
+  logic         ring_in_ack = 1'b0;
+  logic [11:0]  ring_in_addr = '0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_write;
+  logic         ring_out_ack;
+  logic [11:0]  ring_out_addr;
+  logic [31:0]  ring_out_data;
+  logic [22:0]  scan_out;
+
+  tex_cache dut (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_sector    (req_sector),
+    .req_word      (req_word),
+    .texel_valid   (texel_valid),
+    .texel_data    (texel_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_sector (l2_req_sector),
+    .l2_req_id     (l2_req_id),
+    .l2_req_credit (l2_req_credit),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_id    (l2_fill_id),
+    .l2_fill_data  (l2_fill_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_write (ring_in_write),
+    .ring_in_ack   (ring_in_ack),
+    .ring_in_addr  (ring_in_addr),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack  (ring_out_ack),
+    .ring_out_addr (ring_out_addr),
+    .ring_out_data (ring_out_data),
+    .ring_node_id  (NODE_ID),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (23'd0),
+    .scan_out      (scan_out)
+  );
+
+  // random numbers
+  // the bench keeps its generator to itself, so every simulator sees the same stimulus
+  logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    return 32'((random_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // memory contents
+  function automatic logic [31:0] texel_word(sector_t sector, logic [2:0] word, logic [7:0] generation);
+    logic [63:0] mix;
+    mix = {18'd0, sector, word, generation} ^ 64'h5851_f42d_4c95_7f2d;
+    mix = mix * 64'h9e37_79b9_7f4a_7c15;
+    mix = mix ^ (mix >> 29);
+    mix = mix * 64'hbf58_476d_1ce4_e5b9;
+    mix = mix ^ (mix >> 32);
+    return mix[31:0];
+  endfunction
+
+  function automatic logic [255:0] sector_data(sector_t sector, logic [7:0] generation);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++) data[32*word +: 32] = texel_word(sector, 3'(word), generation);
+    return data;
+  endfunction
+
+  function automatic sector_t sector_of(int tag, int set, int bank, int part);
+    return {27'(tag), 4'(set), 2'(bank), 2'(part)};
+  endfunction
+
+  // every listed sector lands on at least one slot, the rest are drawn from the list
+  function automatic quad_t make_quad(sector_t list[$]);
+    quad_t quad;
+    int order [16];
+    int count;
+    count = list.size();
+    for (int slot = 0; slot < 16; slot++) order[slot] = slot;
+    for (int slot = 15; slot > 0; slot--) begin
+      int other;
+      int keep;
+      other = random_range(0, slot);
+      keep = order[slot];
+      order[slot] = order[other];
+      order[other] = keep;
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      int pick;
+      pick = (order[slot] < count) ? order[slot] : random_range(0, count - 1);
+      quad.sector[35*slot +: 35] = list[pick];
+      quad.word[3*slot +: 3] = 3'(random_range(0, 7));
+    end
+    return quad;
+  endfunction
+
+  // bench state
+  int unsigned cycle = 0;
+  int fail_count = 0;
+  int core_edges = 0;
+  int ring_edges = 0;
+  bit finishing = 0;
+  bit started = 0;
+
+  sector_t send_sectors[$];
+  int      send_counts[$];
+  quad_t   held_quad;
+  bit      driving = 0;
+  int      gap_percent = 0;
+  bit      background_on = 0;
+  sector_t background_pool[$];
+  int      background_sectors = 4;
+
+  record_t expect_queue[$];
+  int unsigned quads_accepted = 0;
+  int unsigned groups_received = 0;
+  int unsigned groups_since_reset = 0;
+  int unsigned quads_lost = 0;
+  int unsigned lookups_since_reset = 0;
+  int unsigned last_progress = 0;
+  int unsigned last_take = 0;
+  int unsigned last_group_cycle = 0;
+  int          inflight_sectors [sector_t];
+  sector_t     lookup_sector [4][$];
+  int unsigned lookup_quad [4][$];
+
+  // lookups expected to miss while no line can be evicted
+  bit          touched [sector_t];
+  bit          line_seen [logic [32:0]];
+  int          line_count [logic [5:0]];
+  int unsigned distinct_since_reset = 0;
+  bit          miss_count_exact = 1;
+  bit          no_eviction = 1;
+  bit          fetch_check = 1;
+  bit          fetched [sector_t];
+
+  // generations of the L2 contents
+  logic [7:0] mem_gen = 8'd0;
+  logic [7:0] gen_floor = 8'd0;
+
+  // throughput and latency
+  bit          measure_on = 0;
+  int unsigned measured_count = 0;
+  int unsigned measured_first = 0;
+  int unsigned measured_last = 0;
+  int unsigned latency_max = 0;
+  int unsigned latency_min = 0;
+  bit          span_armed = 0;
+  int unsigned span_start = 0;
+
+  // invalidation window
+  bit busy_window = 0;
+  bit ready_in_window = 0;
+
+  // L2 model
+  int          l2_depth = 6;
+  int          l2_delay_min = 8;
+  int          l2_delay_max = 40;
+  int          credit_avail = 0;
+  int          credit_owed = 0;
+  bit          l2_hold = 0;
+  bit          l2_credit_hold = 0;
+  bit          out_valid [32];
+  sector_t     out_sector [32];
+  int unsigned out_due [32];
+  bit          outstanding [sector_t];
+  bit          slow_enable = 0;
+  sector_t     slow_sector = '0;
+  int          slow_delay = 200;
+  int unsigned l2_requests_since_reset = 0;
+  int unsigned l2_requests_total = 0;
+  bit          inject_pending = 0;
+  logic [4:0]  inject_id = '0;
+
+  // ring master
+  packet_t ring_send = '0;
+  bit      ring_send_request = 0;
+  bit      ring_busy = 0;
+  bit      ring_done = 0;
+  bit      ring_lost = 0;
+  bit      ring_sent = 0;
+  packet_t ring_reply = '0;
+  bit      ring_value_ok = 1;
+  bit      ring_zero_ok = 0;
+  packet_t own_packet = '0;
+  bit      holding = 0;
+  int      held_cycles = 0;
+  real     taken_time = 0.0;
+  int unsigned taken_groups = 0;
+  packet_t previous_in = '0;
+  bit      forward_waiting = 0;
+  real     reset_start[$];
+  real     reset_end[$];
+  packet_t reset_packet = '0;
+  bit      reset_packet_on = 0;
+  bit      sent_last_edge = 0;
+
+  // failures and the end of a run
+  function automatic void finish_now();
+    if (finishing) return;
+    finishing = 1;
+    $display("quads accepted %0d, groups %0d, lost in resets %0d, L2 requests %0d", quads_accepted, groups_received, quads_lost,
+             l2_requests_total);
+    if (fail_count == 0 && quads_accepted > 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      if (fail_count == 0) $display("BENCH FAIL: cycle %0d: the run accepted no quad", cycle);
+      $fatal(1, "%0d checks failed", fail_count);
+    end
+  endfunction
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    fail_count++;
+    if (fail_count >= MAX_FAILS) finish_now();
+  endfunction
+
+  function automatic int l2_outstanding();
+    return outstanding.size();
+  endfunction
+
+  // scoreboard
+  function automatic bit word_matches(sector_t sector, logic [2:0] word, logic [31:0] got, logic [7:0] low, logic [7:0] high);
+    for (int generation = int'(low); generation <= int'(high); generation++)
+      if (texel_word(sector, word, 8'(generation)) == got) return 1;
+    return 0;
+  endfunction
+
+  function automatic void unique_of(quad_t quad, ref sector_t list[$]);
+    list.delete();
+    for (int slot = 0; slot < 16; slot++) begin
+      sector_t sector;
+      bit seen;
+      sector = quad.sector[35*slot +: 35];
+      seen = 0;
+      foreach (list[index]) if (list[index] == sector) seen = 1;
+      if (!seen) list.push_back(sector);
+    end
+  endfunction
+
+  function automatic void take_quad(quad_t quad);
+    record_t record;
+    sector_t list[$];
+    record.quad = quad;
+    record.number = quads_accepted;
+    record.accepted = cycle;
+    record.gen_low = gen_floor;
+    record.measured = measure_on;
+    expect_queue.push_back(record);
+    quads_accepted++;
+    if (span_armed) begin
+      span_start = cycle;
+      span_armed = 0;
+    end
+    if (expect_queue.size() > 16) fail($sformatf("%0d quads in flight, at most 16 are allowed", expect_queue.size()));
+    unique_of(quad, list);
+    lookups_since_reset += list.size();
+    foreach (list[index]) begin
+      sector_t sector;
+      sector = list[index];
+      lookup_sector[sector[3:2]].push_back(sector);
+      lookup_quad[sector[3:2]].push_back(record.number);
+      if (inflight_sectors.exists(sector)) inflight_sectors[sector]++;
+      else inflight_sectors[sector] = 1;
+      if (!touched.exists(sector)) begin
+        touched[sector] = 1;
+        distinct_since_reset++;
+        if (!line_seen.exists(sector[34:2])) begin
+          logic [5:0] set_key;
+          set_key = {sector[3:2], sector[7:4]};
+          line_seen[sector[34:2]] = 1;
+          if (line_count.exists(set_key)) line_count[set_key]++;
+          else line_count[set_key] = 1;
+          if (line_count[set_key] > 4) begin
+            no_eviction = 0;
+            miss_count_exact = 0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void take_group();
+    record_t record;
+    sector_t list[$];
+    int bad;
+    int unsigned latency;
+    if (expect_queue.size() == 0) begin
+      fail("texel group with no quad in flight");
+      return;
+    end
+    record = expect_queue.pop_front();
+    bad = 0;
+    for (int slot = 0; slot < 16; slot++) begin
+      sector_t sector;
+      logic [2:0] word;
+      logic [31:0] got;
+      sector = record.quad.sector[35*slot +: 35];
+      word = record.quad.word[3*slot +: 3];
+      got = texel_data[32*slot +: 32];
+      if (!word_matches(sector, word, got, record.gen_low, mem_gen)) begin
+        if (bad < 2)
+          fail($sformatf("group %0d (quad accepted at cycle %0d) slot %0d: sector %h word %0d reads %h, expected %h (generation %0d to %0d)",
+                         groups_received, record.accepted, slot, sector, word, got, texel_word(sector, word, mem_gen), record.gen_low,
+                         mem_gen));
+        bad++;
+      end
+    end
+    unique_of(record.quad, list);
+    foreach (list[index]) begin
+      if (inflight_sectors.exists(list[index])) begin
+        inflight_sectors[list[index]]--;
+        if (inflight_sectors[list[index]] == 0) inflight_sectors.delete(list[index]);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      while (lookup_quad[bank].size() != 0 && lookup_quad[bank][0] <= record.number) begin
+        void'(lookup_quad[bank].pop_front());
+        void'(lookup_sector[bank].pop_front());
+      end
+    end
+    groups_received++;
+    groups_since_reset++;
+    last_group_cycle = cycle;
+    latency = cycle - record.accepted;
+    if (record.measured) begin
+      if (measured_count == 0) begin
+        measured_first = cycle;
+        latency_min = latency;
+      end
+      measured_last = cycle;
+      measured_count++;
+      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
+    end
+  endfunction
+
+  // L2 request port
+  function automatic void take_l2_request();
+    int id;
+    sector_t sector;
+    int delay;
+    bit found;
+    id = int'(l2_req_id);
+    sector = l2_req_sector;
+    if (credit_avail <= 0) fail($sformatf("L2 request for sector %h (id %0d) sent without a credit", sector, id));
+    credit_avail--;
+    if (l2_req_id[4:3] != sector[3:2]) fail($sformatf("L2 request id %0d names bank %0d for sector %h of bank %0d", id, l2_req_id[4:3], sector,
+                                                      sector[3:2]));
+    if (out_valid[id]) fail($sformatf("L2 request id %0d reused while outstanding (sector %h, outstanding for %h)", id, sector, out_sector[id]));
+    if (outstanding.exists(sector)) fail($sformatf("sector %h requested from L2 while already outstanding", sector));
+    if (!inflight_sectors.exists(sector)) fail($sformatf("L2 request for sector %h, which no quad in flight needs", sector));
+
+    // a bank's requests follow its lookups, which come in quad order and texel order
+    found = 0;
+    while (!found && lookup_sector[sector[3:2]].size() != 0) begin
+      found = lookup_sector[sector[3:2]].pop_front() == sector;
+      void'(lookup_quad[sector[3:2]].pop_front());
+    end
+    if (!found) fail($sformatf("L2 request for sector %h out of bank %0d's lookup order", sector, sector[3:2]));
+    if (no_eviction && fetch_check && fetched.exists(sector)) fail($sformatf("sector %h fetched from L2 a second time", sector));
+    fetched[sector] = 1;
+    delay = (slow_enable && sector == slow_sector) ? slow_delay : random_range(l2_delay_min, l2_delay_max);
+    out_valid[id] = 1;
+    out_sector[id] = sector;
+    out_due[id] = cycle + 32'(delay);
+    outstanding[sector] = 1;
+    l2_requests_since_reset++;
+    l2_requests_total++;
+  endfunction
+
+  function automatic void drive_l2();
+    int chosen;
+    int due;
+    l2_fill_valid_q <= 1'b0;
+    l2_fill_id <= 5'(random32());
+    l2_fill_data <= {8{random32()}};
+    if (core_rst_n) begin
+      chosen = -1;
+      due = 0;
+      if (!l2_hold) begin
+        for (int id = 0; id < 32; id++) begin
+          if (out_valid[id] && out_due[id] <= cycle) begin
+            due++;
+            if (random_range(1, due) == 1) chosen = id;
+          end
+        end
+      end
+      if (inject_pending) begin
+        l2_fill_valid_q <= 1'b1;
+        l2_fill_id <= inject_id;
+        inject_pending = 0;
+      end else if (chosen >= 0) begin
+        l2_fill_valid_q <= 1'b1;
+        l2_fill_id <= 5'(chosen);
+        l2_fill_data <= sector_data(out_sector[chosen], mem_gen);
+        out_valid[chosen] = 0;
+        outstanding.delete(out_sector[chosen]);
+        credit_owed++;
+      end
+    end
+    l2_credit_q <= 1'b0;
+    if (core_rst_n && core_edges >= 4 && credit_owed > 0 && !l2_credit_hold) begin
+      l2_credit_q <= 1'b1;
+      credit_owed--;
+    end
+  endfunction
+
+  // request driver
+  // quads are built here only, from the sector lists that the tests send
+  function automatic void send(sector_list_t list);
+    foreach (list[index]) send_sectors.push_back(list[index]);
+    send_counts.push_back(list.size());
+  endfunction
+
+  function automatic void send_one(sector_t sector);
+    send_sectors.push_back(sector);
+    send_counts.push_back(1);
+  endfunction
+
+  function automatic void drive_request();
+    if (!driving) begin
+      if (send_counts.size() == 0 && background_on) begin
+        sector_t list[$];
+        for (int index = random_range(1, background_sectors); index > 0; index--)
+          list.push_back(background_pool[random_range(0, background_pool.size() - 1)]);
+        send(list);
+      end
+      if (send_counts.size() != 0 && random_range(0, 99) >= gap_percent) begin
+        sector_t list[$];
+        for (int count = send_counts.pop_front(); count > 0; count--) list.push_back(send_sectors.pop_front());
+        held_quad = make_quad(list);
+        driving = 1;
+      end
+    end
+    req_valid <= driving;
+    if (driving) begin
+      req_sector <= held_quad.sector;
+      req_word <= held_quad.word;
+    end else begin
+      logic [575:0] noise;
+      for (int index = 0; index < 18; index++) noise[32*index +: 32] = random32();
+      req_sector <= noise[559:0];
+      req_word <= noise[575:528];
+    end
+  endfunction
+
+  // core clock domain
+  always @(posedge core_clk) begin
+    bit request_seen;
+    cycle++;
+    if (!core_rst_n) core_edges = 0;
+    else if (core_edges < 1000) core_edges++;
+
+    if (!core_rst_n && (req_ready || texel_valid || l2_req_valid))
+      fail($sformatf("port active in core reset: req_ready %b texel_valid %b l2_req_valid %b", req_ready, texel_valid, l2_req_valid));
+    if (!ring_rst_n && ring_out_valid) fail("ring_out_valid high in ring reset");
+    if (core_rst_n && core_edges <= 5 && req_ready) fail($sformatf("req_ready high in the cycle before release edge %0d", core_edges));
+    if (core_rst_n && core_edges > 8 && $isunknown({req_ready, texel_valid, l2_req_valid}))
+      fail($sformatf("unknown control output: req_ready %b texel_valid %b l2_req_valid %b", req_ready, texel_valid, l2_req_valid));
+
+    // texel port
+    if (texel_valid && core_rst_n) take_group();
+
+    // request port
+    if (busy_window && core_rst_n && req_ready) ready_in_window = 1;
+    if (!driving || !core_rst_n) last_take = cycle;
+    if (driving && req_ready && core_rst_n) begin
+      last_take = cycle;
+      take_quad(held_quad);
+      driving = 0;
+    end
+    drive_request();
+
+    // L2 ports
+    request_seen = l2_req_valid && core_rst_n;
+    if (request_seen) take_l2_request();
+    if (l2_req_credit) begin
+      if (credit_avail >= 31 && !request_seen) credit_avail = 31;
+      else credit_avail++;
+    end
+    drive_l2();
+
+    // watchdogs
+    if (expect_queue.size() == 0 || (texel_valid && core_rst_n)) last_progress = cycle;
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("no texel group for %0d cycles with %0d quads in flight", STALL_LIMIT, expect_queue.size()));
+      finish_now();
+    end
+    if (cycle - last_take > STALL_LIMIT) begin
+      fail($sformatf("a quad offered for %0d cycles was not taken", STALL_LIMIT));
+      finish_now();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run is longer than %0d cycles", cycle_limit));
+      finish_now();
+    end
+  end
+
+  // ring clock domain
+  // a packet taken at edge a comes back after edge f, and its data depends on core resets near that window
+  function automatic bit core_low_in(real from, real to);
+    foreach (reset_start[index]) if (reset_start[index] <= to && reset_end[index] >= from) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit core_low_throughout(real from, real to);
+    foreach (reset_start[index]) if (reset_start[index] <= from && reset_end[index] >= to) return 1;
+    return 0;
+  endfunction
+
+  function automatic void ring_lose();
+    holding = 0;
+    forward_waiting = 0;
+    if (ring_busy && !ring_send_request) begin
+      ring_lost = 1;
+      ring_busy = 0;
+      ring_done = 1;
+    end
+  endfunction
+
+  function automatic void take_reply(packet_t reply);
+    real edge_f;
+    edge_f = $realtime - ring_period;
+    holding = 0;
+    ring_value_ok = !core_low_in(taken_time, edge_f - 3.0 * ring_period);
+    ring_zero_ok = core_low_in(taken_time - 3.0 * ring_period, edge_f);
+    if (!reply.ack || reply.write != own_packet.write || reply.addr != own_packet.addr)
+      fail($sformatf("ring reply %h to packet %h", reply, own_packet));
+    if (core_low_throughout(taken_time - 3.0 * ring_period, taken_time) && held_cycles != 0)
+      fail($sformatf("packet taken in core reset answered after %0d ring cycles, expected at once", held_cycles));
+    if (!ring_zero_ok && held_cycles != 6 && held_cycles != 7)
+      fail($sformatf("packet answered after %0d ring cycles, expected 6 or 7", held_cycles));
+    if (own_packet.write && !(reply.data == own_packet.data && ring_value_ok) && !(reply.data == 0 && ring_zero_ok))
+      fail($sformatf("ring write reply data %h, written %h", reply.data, own_packet.data));
+    ring_reply = reply;
+    if (ring_busy) begin
+      ring_busy = 0;
+      ring_done = 1;
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    packet_t seen_in;
+    packet_t seen_out;
+    seen_in = {ring_in_valid, ring_in_write, ring_in_ack, ring_in_addr, ring_in_data};
+    seen_out = {ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data};
+    if (!ring_rst_n) ring_edges = 0;
+    else if (ring_edges < 1000) ring_edges++;
+
+    if (!ring_rst_n) begin
+      if (seen_out.valid) fail("ring_out_valid high in ring reset");
+      ring_lose();
+    end else if (holding) begin
+      if (seen_out.valid) begin
+        take_reply(seen_out);
+      end else begin
+        held_cycles++;
+        if (held_cycles > 7) begin
+          fail($sformatf("no ring reply to packet %h in 7 ring cycles", own_packet));
+          ring_lose();
+        end
+      end
+    end else if (ring_edges >= 4) begin
+      // every field follows one ring cycle later while the node holds nothing
+      if (seen_out !== previous_in) fail($sformatf("ring_out %h one ring cycle after ring_in %h", seen_out, previous_in));
+      if (forward_waiting) begin
+        forward_waiting = 0;
+        if (ring_busy) begin
+          ring_reply = seen_out;
+          ring_busy = 0;
+          ring_done = 1;
+        end
+      end
+    end
+    previous_in = seen_in;
+
+    // what the node took at this edge
+    if (ring_rst_n && sent_last_edge) begin
+      if (seen_in.addr[11:5] != NODE_ID) begin
+        forward_waiting = 1;
+      end else begin
+        holding = 1;
+        own_packet = seen_in;
+        held_cycles = 0;
+        taken_time = $realtime;
+        taken_groups = groups_since_reset;
+      end
+    end
+
+    // next packet, at the earliest in the third ring cycle after reset
+    sent_last_edge = 0;
+    if (ring_send_request && ring_rst_n && ring_edges >= 3) begin
+      sent_last_edge = 1;
+      {ring_in_valid, ring_in_write, ring_in_ack, ring_in_addr, ring_in_data} <= ring_send;
+      ring_send_request = 0;
+      ring_sent = 1;
+    end else if (!ring_rst_n && reset_packet_on) begin
+      {ring_in_valid, ring_in_write, ring_in_ack, ring_in_addr, ring_in_data} <= reset_packet;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_write <= random32() % 2 == 1;
+      ring_in_ack <= random32() % 2 == 1;
+      ring_in_addr <= random32() % 2 == 1 ? {NODE_ID, 5'(random32())} : 12'(random32());
+      ring_in_data <= random32();
+    end
+  end
+
+  // resets
+  function automatic void flush_core_state();
+    quads_lost += expect_queue.size();
+    expect_queue.delete();
+    inflight_sectors.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      lookup_sector[bank].delete();
+      lookup_quad[bank].delete();
+    end
+    for (int id = 0; id < 32; id++) out_valid[id] = 0;
+    outstanding.delete();
+    credit_avail = 0;
+    credit_owed = l2_depth;
+    inject_pending = 0;
+    mem_gen++;
+    gen_floor = mem_gen;
+    groups_since_reset = 0;
+    lookups_since_reset = 0;
+    l2_requests_since_reset = 0;
+    distinct_since_reset = 0;
+    touched.delete();
+    fetched.delete();
+    line_seen.delete();
+    line_count.delete();
+    miss_count_exact = 1;
+    no_eviction = 1;
+    fetch_check = 1;
+    busy_window = 0;
+    last_progress = cycle;
+  endfunction
+
+  function automatic real core_reset_length();
+    return (64.0 * core_period > 5.0 * ring_period) ? 64.0 * core_period : 5.0 * ring_period;
+  endfunction
+
+  function automatic real ring_reset_length();
+    return (5.0 * ring_period > 8.0 * core_period) ? 5.0 * ring_period : 8.0 * core_period;
+  endfunction
+
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    reset_start.push_back($realtime);
+    reset_end.push_back(1.0e12);
+    flush_core_state();
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    reset_end[reset_end.size() - 1] = $realtime;
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    #(core_reset_length());
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    #(ring_reset_length());
+    ring_rst_n = 1'b1;
+  endtask
+
+  // waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_quiet();
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge core_clk);
+      if (send_counts.size() == 0 && !driving && expect_queue.size() == 0 && l2_outstanding() == 0) break;
+      waited++;
+      if (waited > 40000) begin
+        fail("traffic did not drain");
+        finish_now();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // ring master
+  task automatic ring_start(packet_t packet);
+    busy_window = 0;
+    ring_done = 0;
+    ring_lost = 0;
+    ring_sent = 0;
+    ring_send = packet;
+    ring_busy = 1;
+    ring_send_request = 1;
+  endtask
+
+  task automatic ring_finish(output packet_t reply, output bit lost);
+    wait (ring_done);
+    reply = ring_reply;
+    lost = ring_lost;
+  endtask
+
+  function automatic packet_t own_packet_of(bit write, int offset, logic [31:0] data);
+    packet_t packet;
+    packet.valid = 1'b1;
+    packet.write = write;
+    packet.ack = 1'b0;
+    packet.addr = {NODE_ID, 5'(offset)};
+    packet.data = write ? data : random32();
+    return packet;
+  endfunction
+
+  task automatic ring_access(bit write, int offset, logic [31:0] data, output logic [31:0] result);
+    packet_t reply;
+    bit lost;
+    ring_start(own_packet_of(write, offset, data));
+    ring_finish(reply, lost);
+    if (lost) fail($sformatf("ring access to offset %0d lost", offset));
+    result = reply.data;
+  endtask
+
+  task automatic read_value(int offset, output logic [31:0] value);
+    ring_access(0, offset, 0, value);
+  endtask
+
+  function automatic bit reply_allowed(logic [31:0] value, logic [31:0] expected);
+    return (value == expected && ring_value_ok) || (value == 0 && ring_zero_ok);
+  endfunction
+
+  task automatic read_check(int offset, logic [31:0] expected);
+    logic [31:0] value;
+    ring_access(0, offset, 0, value);
+    if (!reply_allowed(value, expected)) fail($sformatf("register %0d reads %h, expected %h", offset, value, expected));
+  endtask
+
+  task automatic write_reg(int offset, logic [31:0] value);
+    logic [31:0] result;
+    ring_access(1, offset, value, result);
+  endtask
+
+  // QUADS counts every group before the edge that took the packet, and maybe some after it
+  task automatic read_quads_in_flight();
+    logic [31:0] value;
+    ring_access(0, QUADS, 0, value);
+    if (!((value >= taken_groups && value <= groups_since_reset && ring_value_ok) || (value == 0 && ring_zero_ok)))
+      fail($sformatf("QUADS reads %0d, %0d groups had left when the packet was taken and %0d at its reply", value, taken_groups,
+                     groups_since_reset));
+  endtask
+
+  task automatic ring_foreign();
+    packet_t packet;
+    packet_t reply;
+    bit lost;
+    logic [6:0] node;
+    node = (random32() % 2 == 1) ? NODE_ID ^ 7'(1 << random_range(0, 6)) : 7'(random32());
+    if (node == NODE_ID) node = ~NODE_ID;
+    packet.valid = 1'b1;
+    packet.write = random32() % 2 == 1;
+    packet.ack = random32() % 2 == 1;
+    packet.addr = {node, 5'(random32())};
+    packet.data = random32();
+    ring_start(packet);
+    ring_finish(reply, lost);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    read_check(CONTROL, 0);
+    read_check(STATUS, 0);
+    read_check(QUADS, groups_since_reset);
+    read_value(HITS, hits);
+    read_value(MISSES, misses);
+    if (hits + misses != lookups_since_reset)
+      fail($sformatf("HITS %0d plus MISSES %0d, expected %0d lookups", hits, misses, lookups_since_reset));
+    if (misses != l2_requests_since_reset)
+      fail($sformatf("MISSES reads %0d, the L2 saw %0d requests", misses, l2_requests_since_reset));
+    if (miss_count_exact && misses != distinct_since_reset)
+      fail($sformatf("MISSES reads %0d, expected %0d distinct sectors", misses, distinct_since_reset));
+  endtask
+
+  // invalidation
+  // INVALIDATE reads 1 from its start to its end, so between two reads that see it busy req_ready stays low
+  task automatic busy_seen(ref bit previous_busy);
+    if (previous_busy && ready_in_window) fail("req_ready high between two reads that found the invalidation busy");
+    previous_busy = 1;
+    ready_in_window = 0;
+    busy_window = 1;
+  endtask
+
+  task automatic invalidate(bit expect_busy, bit idle);
+    logic [31:0] value;
+    int busy_reads;
+    bit previous_busy;
+    mem_gen++;
+    fetch_check = 0;
+    write_reg(CONTROL, 1);
+    gen_floor = mem_gen;
+    busy_reads = 0;
+    previous_busy = 0;
+    forever begin
+      read_value(CONTROL, value);
+      if (value == 0) break;
+      if (value != 1) begin
+        fail($sformatf("CONTROL reads %h", value));
+        break;
+      end
+      busy_seen(previous_busy);
+      busy_reads++;
+      if (expect_busy && busy_reads == 1) begin
+        read_value(STATUS, value);
+        if (value != 32'h4) fail($sformatf("STATUS reads %h during invalidation, expected 4", value));
+        else busy_seen(previous_busy);
+        write_reg(CONTROL, 1);
+      end
+      if (busy_reads > 400) begin
+        fail("CONTROL.INVALIDATE still 1 after 400 reads");
+        break;
+      end
+    end
+    busy_window = 0;
+    if (expect_busy && busy_reads < 2) fail($sformatf("CONTROL.INVALIDATE read 1 only %0d times while a fill was held", busy_reads));
+    touched.delete();
+    fetched.delete();
+    fetch_check = 1;
+    if (idle) begin
+      line_seen.delete();
+      line_count.delete();
+    end else begin
+      miss_count_exact = 0;
+    end
+  endtask
+
+  // sector pools
+  function automatic void pool_of(ref sector_t pool[$], input int first_tag, int tags, int sets, int parts);
+    pool.delete();
+    for (int index = 0; index < tags * sets * 4 * parts; index++)
+      pool.push_back(sector_of(first_tag + index / (sets * 4 * parts), (index / (4 * parts)) % sets, (index / parts) % 4, index % parts));
+  endfunction
+
+  function automatic sector_t pick_in_bank(ref sector_t pool[$], input int bank);
+    sector_t sector;
+    do sector = pool[random_range(0, pool.size() - 1)]; while (int'(sector[3:2]) != bank);
+    return sector;
+  endfunction
+
+  // every pool sector once, four to a quad
+  task automatic warm(ref sector_t pool[$]);
+    sector_t list[$];
+    foreach (pool[index]) begin
+      list.push_back(pool[index]);
+      if (list.size() == 4 || index == pool.size() - 1) begin
+        send(list);
+        list.delete();
+      end
+    end
+    wait_quiet();
+  endtask
+
+  function automatic sector_list_t random_list(ref sector_t pool[$], input int most);
+    sector_t list[$];
+    int count;
+    count = random_range(1, most);
+    while (list.size() < count) begin
+      sector_t sector;
+      bit seen;
+      sector = pool[random_range(0, pool.size() - 1)];
+      seen = 0;
+      foreach (list[index]) if (list[index] == sector) seen = 1;
+      if (!seen) list.push_back(sector);
+    end
+    return list;
+  endfunction
+
+  // conflict-free quad, one sector in each listed bank
+  function automatic sector_list_t spread_list(ref sector_t pool[$], input bit [3:0] banks);
+    sector_t list[$];
+    for (int bank = 0; bank < 4; bank++) if (banks[bank]) list.push_back(pick_in_bank(pool, bank));
+    return list;
+  endfunction
+
+  // each sector alone on a quiet cache, counting the L2 requests
+  task automatic touch(sector_list_t list, int expected, string name);
+    int unsigned requests_before;
+    requests_before = l2_requests_since_reset;
+    foreach (list[index]) begin
+      send_one(list[index]);
+      wait_quiet();
+    end
+    if (l2_requests_since_reset - requests_before != expected)
+      fail($sformatf("%s: %0d L2 requests, expected %0d", name, l2_requests_since_reset - requests_before, expected));
+  endtask
+
+  function automatic sector_list_t lines_of(int bank, int set, int first_tag, int tags, int skip = -1);
+    sector_t list[$];
+    for (int tag = first_tag; tag < first_tag + tags; tag++) if (tag != skip) list.push_back(sector_of(tag, set, bank, 0));
+    return list;
+  endfunction
+
+  // every L2 credit must be in use while misses wait behind them
+  task automatic check_credits_used(int hold_cycles);
+    l2_hold = 1;
+    wait_cycles(hold_cycles);
+    @(negedge core_clk);
+    if (credit_avail != 0) fail($sformatf("%0d L2 credits unused after %0d cycles with misses waiting", credit_avail, hold_cycles));
+    l2_hold = 0;
+  endtask
+
+  // tests
+  // loops that wait are kept rolled, because the simulator would copy every iteration into one function
+  task automatic run_workload();
+    sector_t pool[$];
+    sector_t list[$];
+    int unsigned rate;
+    l2_delay_min = 4;
+    l2_delay_max = 12;
+    for (int index = 0; index < 512; index++) pool.push_back(sector_of(1 + (index / 64) % 2, (index / 4) % 16, index / 128, index % 4));
+
+    // warm-up
+    for (int index = 0; index < 128; index++) begin
+      list.delete();
+      for (int bank = 0; bank < 4; bank++) list.push_back(pool[128*bank + index]);
+      send(list);
+    end
+    wait_quiet();
+
+    // steady state of conflict-free hits
+    measure_on = 1;
+    for (int index = 0; index < 2000; index++) begin
+      int skipped;
+      skipped = (random_range(0, 7) == 0) ? random_range(0, 3) : 4;
+      list.delete();
+      for (int bank = 0; bank < 4; bank++) if (bank != skipped) list.push_back(pool[128*bank + random_range(0, 127)]);
+      send(list);
+    end
+    wait_quiet();
+    measure_on = 0;
+
+    if (measured_count != 2000) fail($sformatf("%0d of 2000 steady-state groups measured", measured_count));
+    rate = (measured_last > measured_first) ? ((measured_count - 1) * 1000) / (measured_last - measured_first) : 0;
+    $display("FIGURE peak_quads_per_kcycle %0d", rate);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    if (rate < 1000) fail($sformatf("steady state gives %0d groups per 1000 cycles, expected 1000", rate));
+    if (latency_max > 12) fail($sformatf("conflict-free hit latency %0d cycles, the limit is 12", latency_max));
+    if (latency_min != 11 || latency_max != 11)
+      fail($sformatf("conflict-free hit latency from %0d to %0d cycles, expected 11", latency_min, latency_max));
+    if (l2_requests_since_reset != 512) fail($sformatf("%0d L2 requests, expected 512 from the warm-up alone", l2_requests_since_reset));
+    check_counters();
+  endtask
+
+  task automatic conflict_span(sector_list_t list, int count, int cycles_per_quad, string name);
+    int unsigned span;
+    int unsigned limit;
+    span_armed = 1;
+    for (int index = 0; index < count; index++) send(list);
+    wait_quiet();
+    span = last_group_cycle - span_start;
+    limit = 32'(count * cycles_per_quad + 40);
+    $display("%s: %0d hit quads in %0d cycles", name, count, span);
+    if (span > limit) fail($sformatf("%s: %0d quads took %0d cycles, expected at most %0d", name, count, span, limit));
+  endtask
+
+  task automatic run_conflicts();
+    sector_t pool[$];
+    sector_t list[$];
+
+    // 16 texels on one sector
+    for (int index = 0; index < 24; index++) send_one(sector_of(30 + index % 8, index % 8, index % 4, (index / 2) % 4));
+    wait_quiet();
+
+    // 16 sectors in one bank, one set
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++) begin
+      list.delete();
+      for (int index = 0; index < 16; index++) list.push_back(sector_of(40 + index / 4, 7, bank, index % 4));
+      send(list);
+      wait_quiet();
+      conflict_span(list, 8, 16, $sformatf("16 sectors in bank %0d, one set", bank));
+    end
+
+    // 16 sectors in one bank, every set
+    list.delete();
+    for (int set = 0; set < 16; set++) list.push_back(sector_of(44, set, 3, set % 4));
+    send(list);
+    wait_quiet();
+    conflict_span(list, 8, 16, "16 sectors in bank 3, every set");
+
+    // four in each bank
+    list.delete();
+    for (int index = 0; index < 16; index++) list.push_back(sector_of(50, 3, index / 4, index % 4));
+    send(list);
+    wait_quiet();
+    conflict_span(list, 10, 4, "four sectors in each bank");
+
+    // a conflict quad followed by single-bank quads
+    pool_of(pool, 60, 1, 4, 4);
+    warm(pool);
+    for (int conflict_bank = 0; conflict_bank < 4; conflict_bank++) begin
+      list.delete();
+      for (int index = 0; index < 8; index++) list.push_back(sector_of(60, index / 2, conflict_bank, index % 2));
+      send(list);
+      for (int index = 0; index < 12; index++) begin
+        int bank;
+        bank = (conflict_bank + 1 + index % 3) % 4;
+        send_one(pick_in_bank(pool, bank));
+      end
+    end
+    wait_quiet();
+
+    // back-to-back conflict quads at the full request rate
+    pool_of(pool, 70, 2, 16, 2);
+    for (int index = 0; index < 250; index++) send(random_list(pool, 16));
+    wait_quiet();
+    for (int index = 0; index < 150; index++) send(random_list(pool, random_range(0, 3) == 0 ? 16 : 6));
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_misses();
+    sector_t pool[$];
+    sector_t list[$];
+    sector_t used[$];
+
+    // misses with fills out of order
+    l2_delay_min = 5;
+    l2_delay_max = 200;
+    for (int index = 0; index < 80; index++) begin
+      list.delete();
+      for (int count = random_range(1, 6); count > 0; count--) begin
+        sector_t sector;
+        if (used.size() > 0 && random_range(0, 9) < 3) sector = used[random_range(0, used.size() - 1)];
+        else sector = sector_of(random_range(0, 4095), random_range(0, 15), random_range(0, 3), random_range(0, 3));
+        list.push_back(sector);
+        used.push_back(sector);
+      end
+      send(list);
+    end
+    wait_quiet();
+
+    // one sector missed by two quads in a row
+    l2_delay_min = 80;
+    l2_delay_max = 120;
+    for (int index = 0; index < 8; index++) begin
+      sector_t sector;
+      sector = sector_of(5000 + index, index, index % 4, 2);
+      send_one(sector);
+      send_one(sector);
+    end
+    wait_quiet();
+
+    // fill table full, with hits behind it
+    pool_of(pool, 200, 1, 4, 1);
+    l2_delay_min = 8;
+    l2_delay_max = 20;
+    warm(pool);
+    l2_delay_min = 150;
+    l2_delay_max = 250;
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      for (int index = 0; index < 12; index++) list.push_back(sector_of(300 + round, index, 2, index % 4));
+      send(list);
+      send(spread_list(pool, 4'b1111));
+    end
+    wait_quiet();
+
+    // credits exhausted, then returned
+    l2_delay_min = 10;
+    l2_delay_max = 30;
+    l2_credit_hold = 1;
+    for (int index = 0; index < 12; index++) begin
+      list.delete();
+      list.push_back(sector_of(400 + index, index, index % 4, 0));
+      list.push_back(sector_of(400 + index, index, (index + 1) % 4, 1));
+      send(list);
+    end
+    wait_cycles(600);
+    @(negedge core_clk);
+    if (credit_avail != 0) fail($sformatf("%0d L2 credits unused after 600 cycles with misses waiting", credit_avail));
+    if (credit_owed != l2_depth) fail($sformatf("%0d credits owed, expected all %0d", credit_owed, l2_depth));
+    l2_credit_hold = 0;
+    wait_quiet();
+
+    // lines of one set replaced over and over
+    l2_delay_min = 5;
+    l2_delay_max = 60;
+    for (int index = 0; index < 120; index++) begin
+      list.delete();
+      list.push_back(sector_of(500 + random_range(0, 6), 9, 1, random_range(0, 3)));
+      list.push_back(sector_of(500 + random_range(0, 6), 9, 1, random_range(0, 3)));
+      send(list);
+    end
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_window();
+    sector_t pool[$];
+    sector_t list[$];
+    l2_delay_min = 8;
+    l2_delay_max = 20;
+    pool_of(pool, 80, 2, 16, 1);
+    warm(pool);
+    /* verilator unroll_disable */
+    for (int slow_bank = 3; slow_bank >= 0; slow_bank -= 3) begin
+      int unsigned groups_before;
+      bit [3:0] others;
+      others = 4'b1111 & ~(4'b0001 << slow_bank);
+      slow_sector = sector_of(90, 5, slow_bank, 1);
+      slow_delay = 200;
+      slow_enable = 1;
+      groups_before = groups_received;
+      list.delete();
+      list.push_back(slow_sector);
+      for (int bank = 0; bank < 4; bank++) if (others[bank]) list.push_back(pick_in_bank(pool, bank));
+      send(list);
+      for (int index = 0; index < 40; index++) send(spread_list(pool, others));
+      while (l2_outstanding() == 0) @(negedge core_clk);
+      wait_cycles(190);
+      @(negedge core_clk);
+      if (groups_received != groups_before) fail($sformatf("%0d groups left ahead of the quad that waits for its miss", groups_received - groups_before));
+      if (expect_queue.size() != 16) fail($sformatf("%0d quads in flight behind a miss, expected 16", expect_queue.size()));
+      wait_quiet();
+      slow_enable = 0;
+      if (groups_received != groups_before + 41) fail($sformatf("%0d groups after the miss, expected 41", groups_received - groups_before));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_pinning();
+    sector_t pool[$];
+    sector_t list[$];
+    l2_delay_min = 8;
+    l2_delay_max = 20;
+    pool_of(pool, 170, 1, 4, 1);
+    warm(pool);
+
+    // victims: the lowest free way, then round robin from the way after the newest line
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++) begin
+      touch(lines_of(bank, 9, 180, 4), 4, "four new lines");
+      touch(lines_of(bank, 9, 180, 4), 0, "four lines that fill a set");
+      touch(lines_of(bank, 9, 184, 1), 1, "a fifth line");
+      touch(lines_of(bank, 9, 181, 3), 0, "ways 1 to 3 after the fifth line replaced way 0");
+      touch(lines_of(bank, 9, 180, 1), 1, "the line of way 0 again");
+      touch(lines_of(bank, 9, 182, 3), 0, "ways 2, 3 and 0 after way 1 was replaced");
+      touch(lines_of(bank, 9, 181, 1), 1, "the line of way 1 again");
+    end
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank += 3) begin
+      sector_t ways[4];
+      int filler_bank;
+      int other_bank;
+      for (int way = 0; way < 4; way++) ways[way] = sector_of(130 + way, 5, bank, 0);
+      for (int way = 0; way < 4; way++) send_one(ways[way]);
+      wait_quiet();
+
+      // a miss behind a full fill table, with hits to all four ways queued behind it
+      l2_hold = 1;
+      list.delete();
+      for (int set = 0; set < 9; set++) if (set != 5) list.push_back(sector_of(140 + bank, set, bank, 1));
+      send(list);
+      send_one(sector_of(150, 5, bank, 2));
+      for (int way = 0; way < 4; way++) send_one(ways[way]);
+      list.delete();
+      for (int way = 0; way < 4; way++) list.push_back(ways[way]);
+      send(list);
+      wait_cycles(300);
+      l2_hold = 0;
+      wait_quiet();
+
+      // every way pinned by looked-up requests outside the window
+      for (int way = 0; way < 4; way++) send_one(ways[way]);
+      wait_quiet();
+      other_bank = (bank + 1) % 4;
+      filler_bank = (bank + 2) % 4;
+      slow_sector = sector_of(160 + bank, 2, other_bank, 0);
+      slow_delay = 300;
+      slow_enable = 1;
+      send_one(slow_sector);
+      for (int index = 0; index < 7; index++) send_one(pick_in_bank(pool, filler_bank));
+      for (int way = 0; way < 4; way++) send_one(ways[way]);
+      send_one(sector_of(151, 5, bank, 3));
+      for (int way = 0; way < 4; way++) send_one(ways[way]);
+      wait_quiet();
+      slow_enable = 0;
+    end
+    check_counters();
+  endtask
+
+  task automatic run_invalidate();
+    sector_t pool[$];
+    l2_delay_min = 8;
+    l2_delay_max = 30;
+    pool_of(pool, 120, 2, 8, 2);
+    warm(pool);
+    check_counters();
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++) touch(lines_of(bank, 12, 195, 4), 4, "four lines of one set");
+
+    // idle
+    invalidate(0, 1);
+
+    // after the clear the emptied ways are taken before round robin
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++) begin
+      touch(lines_of(bank, 12, 195, 3), 3, "three lines after the clear");
+      touch(lines_of(bank, 12, 199, 1), 1, "a new line, which takes the way emptied by the clear");
+      touch(lines_of(bank, 12, 195, 3), 0, "three lines refilled after the clear");
+      touch(lines_of(bank, 12, 198, 1), 1, "the line whose way was taken");
+      touch(lines_of(bank, 12, 196, 4, 198), 0, "lines left after round robin replaced way 0");
+    end
+    for (int index = 0; index < 60; index++) send(spread_list(pool, 4'b1111));
+    warm(pool);
+    check_counters();
+
+    // while a fill is held
+    l2_hold = 1;
+    send_one(sector_of(125, 3, 2, 1));
+    while (l2_outstanding() == 0) @(negedge core_clk);
+    for (int index = 0; index < 30; index++) send(spread_list(pool, 4'b1111));
+    fork
+      begin
+        wait_cycles(1500);
+        l2_hold = 0;
+      end
+    join_none
+    invalidate(1, 0);
+    wait_quiet();
+
+    // mid-traffic at the full request rate
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 400; index++) send(random_list(pool, random_range(0, 3) == 0 ? 8 : 4));
+      wait_cycles(random_range(20, 90));
+      invalidate(0, 0);
+      wait_quiet();
+    end
+
+    // writes that start nothing
+    write_reg(CONTROL, 0);
+    write_reg(CONTROL, 32'hffff_fffe);
+    read_check(CONTROL, 0);
+    for (int index = 0; index < 100; index++) send(spread_list(pool, 4'b1111));
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_registers();
+    sector_t pool[$];
+    logic [31:0] value;
+    logic [31:0] previous_value;
+    l2_delay_min = 8;
+    l2_delay_max = 30;
+
+    // values after reset
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 32; offset++) read_check(offset, 0);
+    /* verilator unroll_disable */
+    for (int index = 0; index < 16; index++) ring_foreign();
+
+    // counters against the bench's own counts
+    pool_of(pool, 210, 2, 16, 1);
+    for (int index = 0; index < 80; index++) send(random_list(pool, 8));
+    wait_quiet();
+    check_counters();
+
+    // read-only and unmapped offsets
+    /* verilator unroll_disable */
+    for (int offset = 2; offset < 32; offset++) begin
+      read_value(offset, previous_value);
+      write_reg(offset, random32());
+      read_check(offset, previous_value);
+    end
+    write_reg(CONTROL, 32'hffff_fffe);
+    read_check(CONTROL, 0);
+    write_reg(STATUS, 32'hffff_ffff);
+    read_check(STATUS, 0);
+    for (int index = 0; index < 40; index++) send(random_list(pool, 8));
+    wait_quiet();
+    check_counters();
+
+    // sticky bits and write-one-to-clear
+    inject_id = 5'(random_range(8, 15));
+    inject_pending = 1;
+    wait_cycles(20);
+    read_check(STATUS, 32'h1);
+    credit_owed += 32 - l2_depth;
+    wait_cycles(60);
+    read_check(STATUS, 32'h3);
+    write_reg(STATUS, 0);
+    read_check(STATUS, 32'h3);
+    write_reg(STATUS, 32'h1);
+    read_check(STATUS, 32'h2);
+    write_reg(STATUS, 32'hffff_fffc);
+    read_check(STATUS, 32'h2);
+    write_reg(STATUS, 32'h2);
+    read_check(STATUS, 0);
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++) ring_foreign();
+
+    // traffic after the injected fill
+    for (int index = 0; index < 80; index++) send(random_list(pool, 8));
+    wait_quiet();
+    read_value(QUADS, value);
+    if (value != groups_since_reset) fail($sformatf("QUADS reads %0d, %0d groups left", value, groups_since_reset));
+    check_counters();
+  endtask
+
+  // first accesses after a core reset
+  // the L2 model grants a credit and the driver offers a quad in the first allowed cycle by themselves
+  task automatic after_core_reset();
+    read_quads_in_flight();
+    check_credits_used(150);
+  endtask
+
+  task automatic core_reset_at(string name);
+    $display("core reset during %s at %.3f ns", name, $realtime);
+    core_reset_pulse();
+    after_core_reset();
+  endtask
+
+  task automatic run_reset_core();
+    sector_t pool[$];
+    real phases [4] = '{0.15, 0.35, 0.65, 0.85};
+    logic [31:0] value;
+    packet_t reply;
+    bit lost;
+    l2_delay_min = 8;
+    l2_delay_max = 30;
+    pool_of(pool, 220, 2, 16, 1);
+    background_pool = pool;
+    background_sectors = 4;
+    background_on = 1;
+    check_credits_used(150);
+    wait_cycles(300);
+
+    // phases of a request transfer
+    /* verilator unroll_disable */
+    foreach (phases[index]) begin
+      do begin
+        @(posedge core_clk);
+        #(phases[index] * core_period);
+      end while (!(req_valid && req_ready));
+      core_reset_at("a request transfer");
+      wait_cycles(100);
+    end
+
+    // right after a quad is taken
+    do begin
+      @(posedge core_clk);
+      #(0.2 * core_period);
+    end while (!(req_valid && req_ready));
+    @(posedge core_clk);
+    #(0.1 * core_period);
+    core_reset_at("the cycle after a request transfer");
+    wait_cycles(100);
+
+    // L2 request, fill and credit, and a texel group
+    do begin
+      @(posedge core_clk);
+      #(0.3 * core_period);
+    end while (!l2_req_valid);
+    core_reset_at("an L2 request");
+    wait_cycles(60);
+    do begin
+      @(posedge core_clk);
+      #(0.6 * core_period);
+    end while (!l2_fill_valid);
+    core_reset_at("an L2 fill");
+    do begin
+      @(posedge core_clk);
+      #(0.4 * core_period);
+    end while (!l2_req_credit);
+    core_reset_at("an L2 credit");
+    wait_cycles(100);
+    do begin
+      @(posedge core_clk);
+      #(0.7 * core_period);
+    end while (!texel_valid);
+    core_reset_at("a texel group");
+    wait_cycles(100);
+
+    // ring accesses during a core reset
+    #(0.3 * core_period);
+    core_reset_assert();
+    wait_ring_cycles(2);
+    ring_access(0, QUADS, 0, value);
+    if (value != 0) fail($sformatf("read during core reset returns %h", value));
+    ring_access(1, CONTROL, 1, value);
+    if (value != 0) fail($sformatf("write during core reset returns %h", value));
+    wait_ring_cycles(6);
+    #(0.35 * ring_period);
+    core_reset_release();
+    after_core_reset();
+    read_check(CONTROL, 0);
+
+    // a core reset in each ring cycle of a read
+    /* verilator unroll_disable */
+    for (int ring_offset = 0; ring_offset < 10; ring_offset++) begin
+      int unsigned expected;
+      background_on = 0;
+      wait_quiet();
+      for (int index = 0; index < 3; index++) send(random_list(pool, 4));
+      wait_quiet();
+      expected = groups_since_reset;
+      ring_start(own_packet_of(0, QUADS, 0));
+      wait (ring_sent);
+      @(posedge ring_clk);
+      wait_ring_cycles(ring_offset);
+      #(0.45 * ring_period);
+      background_on = 1;
+      fork
+        core_reset_pulse();
+      join_none
+      ring_finish(reply, lost);
+      if (lost) fail("read crossing a core reset was lost");
+      if (!reply_allowed(reply.data, expected))
+        fail($sformatf("read crossing a core reset %0d ring cycles in returns %0d, expected %0d%s%s", ring_offset, reply.data, expected,
+                       ring_value_ok ? "" : " not allowed", ring_zero_ok ? " or 0" : ""));
+      wait (core_rst_n);
+      after_core_reset();
+    end
+
+    background_on = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_reset_ring();
+    sector_t pool[$];
+    packet_t reply;
+    bit lost;
+    l2_delay_min = 8;
+    l2_delay_max = 30;
+    pool_of(pool, 230, 2, 16, 1);
+    warm(pool);
+    background_pool = pool;
+    background_sectors = 4;
+    gap_percent = 20;
+    background_on = 1;
+
+    /* verilator unroll_disable */
+    for (int ring_offset = 0; ring_offset < 12; ring_offset++) begin
+      wait_ring_cycles(3);
+      if (ring_offset % 3 == 2) ring_start(own_packet_of(ring_offset % 2, ring_offset % 2 ? 9 : HITS, random32()));
+      else if (ring_offset % 3 == 1) begin
+        packet_t packet;
+        packet = own_packet_of(0, 0, 0);
+        packet.addr[11:5] = ~NODE_ID;
+        ring_start(packet);
+      end else ring_start(own_packet_of(0, HITS, 0));
+      wait (ring_sent);
+      wait_ring_cycles(ring_offset);
+      #(0.35 * ring_period);
+
+      // packets sent in reset must be dropped
+      reset_packet = own_packet_of(1, CONTROL, 1);
+      if (ring_offset % 2 == 1) reset_packet.addr[11:5] = ~NODE_ID;
+      reset_packet_on = 1;
+      fork
+        ring_reset_pulse();
+      join_none
+      ring_finish(reply, lost);
+
+      // first packet in the first allowed ring cycle
+      ring_start(own_packet_of(0, MISSES, 0));
+      wait (ring_rst_n);
+      reset_packet_on = 0;
+      ring_finish(reply, lost);
+      if (lost) fail("first packet after a ring reset lost");
+      else if (!reply_allowed(reply.data, l2_requests_since_reset))
+        fail($sformatf("MISSES reads %0d after a ring reset, the L2 saw %0d requests", reply.data, l2_requests_since_reset));
+      read_quads_in_flight();
+      ring_foreign();
+    end
+
+    background_on = 0;
+    gap_percent = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_reset_both();
+    sector_t pool[$];
+    packet_t reply;
+    bit lost;
+    l2_delay_min = 8;
+    l2_delay_max = 30;
+    pool_of(pool, 240, 2, 16, 1);
+    background_pool = pool;
+    background_sectors = 4;
+    background_on = 1;
+    check_credits_used(150);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(400);
+      if (round == 3) begin
+        ring_start(own_packet_of(0, QUADS, 0));
+        wait (ring_sent);
+        wait_ring_cycles(2);
+      end
+      @(posedge core_clk);
+      #(0.3 * core_period);
+      fork
+        core_reset_pulse();
+        begin
+          if (round == 2) begin
+            #(20.0 * core_period);
+          end
+          ring_reset_pulse();
+        end
+      join_none
+      wait (!ring_rst_n);
+      if (round == 3) ring_finish(reply, lost);
+      ring_start(own_packet_of(0, QUADS, 0));
+      wait (core_rst_n && ring_rst_n);
+      ring_finish(reply, lost);
+      if (lost) fail("first packet after both resets lost");
+      else if (!((reply.data <= groups_since_reset && ring_value_ok) || (reply.data == 0 && ring_zero_ok)))
+        fail($sformatf("QUADS reads %0d after both resets, %0d groups left", reply.data, groups_since_reset));
+      check_credits_used(150);
+      ring_foreign();
+      if (round == 1) begin
+        background_on = 0;
+        wait_quiet();
+        check_counters();
+        background_on = 1;
+      end
+    end
+    background_on = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_random();
+    sector_t pool[$];
+    l2_delay_min = random_range(1, 10);
+    l2_delay_max = random_range(20, 80);
+    pool_of(pool, 250, random_range(3, 6), random_range(2, 16), random_range(1, 4));
+    /* verilator unroll_disable */
+    for (int block = 0; block < 12; block++) begin
+      gap_percent = random_range(0, 2) == 0 ? random_range(0, 40) : 0;
+      for (int index = 0; index < 30; index++) send(random_list(pool, random_range(0, 4) == 0 ? 16 : 4));
+      case (random_range(0, 5))
+        0: read_quads_in_flight();
+        1: ring_foreign();
+        2: read_check(random_range(5, 31), 0);
+        3: if (block > 5) invalidate(0, 0);
+        default: ;
+      endcase
+      if (block == 8) begin
+        wait_cycles(random_range(10, 60));
+        #(0.37 * core_period);
+        core_reset_pulse();
+        for (int index = 0; index < 24; index++) send(random_list(pool, 4));
+        after_core_reset();
+      end
+    end
+    gap_percent = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // run
+  initial begin
+    string period_text;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%s", period_text)) core_period = period_text.atoreal();
+    random_state = random_state ^ {32'(seed), ~32'(seed)};
+    void'(random32());
+    $display("test %s seed %0d core period %.3f ns ring period %.3f ns", test_name, seed, core_period, ring_period);
+
+    case (test_name)
+      "workload": l2_depth = 8;
+      "misses": l2_depth = 4;
+      "registers": l2_depth = 5;
+      "reset_core": l2_depth = 3;
+      "random": l2_depth = random_range(3, 8);
+      default: l2_depth = 6;
+    endcase
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(ring_phase);
+        forever begin
+          ring_clk = ~ring_clk;
+          #(ring_period / 2.0);
+        end
+      end
+    join_none
+
+    // power-up, both resets together
+    core_reset_assert();
+    #(core_reset_length() + 0.3);
+    ring_rst_n = 1'b1;
+    core_reset_release();
+
+    case (test_name)
+      "workload", "conflicts", "misses", "window", "pinning", "invalidate", "registers", "reset_core", "reset_ring", "reset_both",
+      "random": started = 1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_now();
+      end
+    endcase
+  end
+
+  task automatic end_run();
+    if (send_counts.size() != 0 || driving) fail($sformatf("%0d quads never taken", send_counts.size() + int'(driving)));
+    if (expect_queue.size() != 0) fail($sformatf("%0d texel groups never arrived", expect_queue.size()));
+    if (groups_received + quads_lost != quads_accepted)
+      fail($sformatf("%0d quads accepted, %0d groups arrived and %0d lost in resets", quads_accepted, groups_received, quads_lost));
+    finish_now();
+  endtask
+
+  // a process for each test keeps the simulator's generated functions small
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "conflicts") begin
+      run_conflicts();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "misses") begin
+      run_misses();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "window") begin
+      run_window();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pinning") begin
+      run_pinning();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "invalidate") begin
+      run_invalidate();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      run_random();
+      end_run();
+    end
+  end
+
+endmodule
