@@ -1,7 +1,7 @@
 POPPY ?= poppy
 POPPY_BUILD = $(BUILD)/tb/poppy
 
-.PHONY: simulate simulate-replay8
+.PHONY: simulate simulate-replay16
 
 # four-state runs of the bench, with the file list written when the rules run
 simulate:
@@ -12,9 +12,9 @@ simulate:
 		+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		$(call bench_check,$$log,$$test seed $$seed) || status=1; done; exit $$status
 
-simulate-replay8:
+simulate-replay16:
 	@mkdir -p $(POPPY_BUILD)
 	@printf '%s\n' -Irtl/common $(BENCH_FILES) > $(POPPY_BUILD)/files.f
-	@$(POPPY) sim -f $(POPPY_BUILD)/files.f -DTEX_REPLAY_ENTRIES=8 --top tex_cache_tb --seed 2 +test=conflicts +seed=2 \
-		+period_ns=$(BENCH_PERIOD) > $(POPPY_BUILD)/conflicts.replay8.log 2>&1; \
-		$(call bench_check,$(POPPY_BUILD)/conflicts.replay8.log,conflicts seed 2 replay8)
+	@$(POPPY) sim -f $(POPPY_BUILD)/files.f -DTEX_REPLAY_ENTRIES=16 --top tex_cache_tb --seed 2 +test=conflicts +seed=2 \
+		+period_ns=$(BENCH_PERIOD) > $(POPPY_BUILD)/conflicts.replay16.log 2>&1; \
+		$(call bench_check,$(POPPY_BUILD)/conflicts.replay16.log,conflicts seed 2 replay16)
