@@ -20,3 +20,7 @@ clean:
 # content stamps: $(call stamp,FILE,INPUTS) rewrites FILE only when the inputs' content changes,
 # so a stage is redone on a content change and never on a date alone
 stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && (cmp -s $(1).new $(1) || mv $(1).new $(1)) && rm -f $(1).new
+
+.PHONY: test
+test:
+	bash scripts/test.sh

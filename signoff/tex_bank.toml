@@ -23,3 +23,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan and first placement"
+
+# partition ports: every one is registered inside, and the top's register on the other side
+# has the rest of the cycle (the specification's partition budget)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

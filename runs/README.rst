@@ -1,0 +1,106 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, from the level's
+functional constraints. Placement-stage figures use estimated wire parasitics
+and ideal clocks, and the top was timed against placement-stage views of its
+partitions, so every figure here is an estimate until a routed, extracted
+sign-off run replaces it. Hold, global-route overflow and DRC are not measured
+before the clock tree and routing, and are left blank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial synthesis
+     - 2a45f3f
+     - tex_bank
+     - synthesis
+     - 0
+     - 0
+     -
+     -
+     -
+     - 2,067 (12,042 cells)
+     - `synthesis_sizing.rst`_
+   * - trial synthesis
+     - 2a45f3f
+     - tex_coalescer
+     - synthesis
+     - 0
+     - 0
+     -
+     -
+     -
+     - 2,959 (20,484 cells)
+     - `synthesis_sizing.rst`_
+   * - trial synthesis
+     - 2a45f3f
+     - tex_cache
+     - synthesis
+     - 0
+     - 0
+     -
+     -
+     -
+     - 6,611 (43,894 cells)
+     - `synthesis_sizing.rst`_
+   * - trial placement
+     - 2a45f3f
+     - tex_bank
+     - detailed placement
+     - 0 (worst +114.1)
+     - 0
+     -
+     -
+     -
+     - 2,597 (14,277 cells)
+     - `placement_trial.rst`_
+   * - trial placement
+     - 2a45f3f
+     - tex_coalescer
+     - detailed placement
+     - 0 (worst +52.9)
+     - 0
+     -
+     -
+     -
+     - 3,572 (24,704 cells)
+     - `placement_trial.rst`_
+   * - trial placement
+     - 2a45f3f
+     - tex_cache
+     - detailed placement
+     - 0 (worst +40.9)
+     - 0
+     -
+     -
+     -
+     - 8,561 (59,476 cells)
+     - `placement_trial.rst`_
+   * - trial A1 change
+     - 2a45f3f
+     - tex_bank
+     - placement, metal-only change
+     - 0 (A1 paths +226.4)
+     - 0
+     -
+     -
+     -
+     - unchanged
+     - `a1_trial_eco.rst`_
+
+.. _synthesis_sizing.rst: synthesis_sizing.rst
+.. _placement_trial.rst: placement_trial.rst
+.. _a1_trial_eco.rst: a1_trial_eco.rst

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# the project's test command: function checks at every level, the bank through placement,
+# equivalence of that netlist, the early constraint checks and the floorplan and spare checks
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export BUILD=build
+mkdir -p build/ci
+log=build/ci
+
+passed=0
+failed=0
+result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1"
+    tail -n 40 "$log/$1.log" | sed 's/^/    /'
+  fi
+}
+step() {
+  local name=$1
+  shift
+  "$@" >"$log/$name.log" 2>&1
+  result "$name" $?
+}
+
+# tools this script needs
+missing=""
+for tool in signoff make python3 verilator openroad yosys; do
+  command -v "$tool" >/dev/null || missing="$missing $tool"
+done
+if [ -n "$missing" ]; then
+  echo "FAIL tools: missing$missing"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+step lock signoff lock
+
+# function checks, one level per process
+for level in tex_bank tex_coalescer tex_cache; do
+  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 --out $log/function-$level \
+    >"$log/function-$level.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+
+step reference-model python3 model/tex_model.py --selftest
+step synthesis make synth
+step place-tex_bank make place-tex_bank
+step equivalence-tex_bank make equivalence-tex_bank
+step floorplan-check make check-floorplan
+step floorplan-check-bad make check-floorplan-bad
+step spares-tex_bank make check-spares-tex_bank
+step spares-check-bad make check-spares-bad
+
+for level in tex_bank tex_coalescer tex_cache; do
+  eval "wait \$pid_$level"
+  result function-$level $?
+done
+
+step early-tex_bank signoff run signoff/tex_bank.toml --early build/tex_bank/place/tex_bank.def -j 4 --out $log/early-tex_bank
+step early-tex_coalescer signoff run signoff/tex_coalescer.toml --early build/tex_coalescer/synth/tex_coalescer.v -j 4 --out $log/early-tex_coalescer
+step early-tex_cache signoff run signoff/tex_cache.toml --early build/tex_cache/synth/tex_cache.v -j 4 --out $log/early-tex_cache
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
