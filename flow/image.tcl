@@ -12,10 +12,14 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(DEF)
 
 # cells and macros over the supply straps, without signal wires, at most 1600 pixels a side
+set pixels 1600
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set pixels $::env(IMAGE_PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set side [expr {max([$die dx], [$die dy]) / double($dbu)}]
-save_image -resolution [expr {$side / 1600.0}] \
+save_image -resolution [expr {$side / double($pixels)}] \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

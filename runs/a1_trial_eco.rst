@@ -215,3 +215,49 @@ Not checked
   not run.
 - The A1 sign-off constraints must drop the 880 ps exception on the two nets,
   because A1 spends that reserve.
+
+Repeat on the committed placement
+---------------------------------
+
+``make eco-trial-tex_bank`` was run again on the placement that ``make place``
+gives at commit c04b943 (75 spare groups, 3.50% of the bank's cell area). The
+term was built from ``spare_27_aoi22`` and ``spare_27_inv0``, 10.0 and 9.8 um
+from the pop's loads. Eight pins were reconnected and none of the 16,370 cells
+moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Source
+     - A0 (ps)
+     - A1 (ps)
+   * - request queue
+     - ``tag_hit``
+     - 280.9
+     - 238.9
+   * - request queue
+     - ``sector_valid``
+     - no path
+     - 235.4
+   * - credit return
+     - ``tag_hit``
+     - 340.8
+     - 298.8
+   * - data FIFO write
+     - ``tag_hit``
+     - 293.1
+     - 251.1
+   * - data FIFO write
+     - ``sector_valid``
+     - no path
+     - 247.6
+   * - lookup events
+     - ``sector_valid``
+     - 370.8
+     - 277.2
+
+The worst path from ``tag_hit`` and ``sector_valid`` to the pop's sinks went
+from 280.9 ps to 235.4 ps of slack, a cost of 45.5 ps, and the reserve held.
+The spare group used lies at the 10 um limit of the plan, so the spare grid
+near the pop logic is worth tightening before the layout is frozen.
