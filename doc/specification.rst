@@ -789,6 +789,13 @@ fourth keeps ``u_bank3`` under the notch with a 6 um band above it.
 The west leg binds, so the ring region and the L2 region take the slack (40 um and 42 um).
 S is fixed at RTL freeze from the synthesized areas by the same formulas.
 
+The trial floorplan of ``make place`` (see the placement record in ``runs/``) applies these
+rules to the synthesized areas. The bank came out at 146.88 x 116.10 um at 54.0% (2,067 um2
+of synthesized cells, 22 rows taller than first tried), the coalescer at 42.50 x 182.25 um at
+49.8%, and the smallest box that holds them with the 12 um west channel and the top's regions
+at 408.8 um, so the trial outline uses S = 410 um. The bank height stays within
+0.3 S - 6 um = 117 um.
+
 Reference model
 ---------------
 
