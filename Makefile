@@ -13,6 +13,7 @@ include flow/flow.mk
 include tb/bench.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/own_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
