@@ -11,7 +11,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
--include model/model.mk
+include model/model.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 

@@ -87,6 +87,12 @@ bank, an id is used again only after its fill has arrived, and at most 32 reques
 bank) are outstanding. Requests of one bank leave in the order of their lookups. The order
 between banks is free (the top picks among them in round-robin order).
 
+Credits and ids are separate. A credit stands for a slot of the L2 side's request buffer,
+and an id for a fill-table entry. The L2 side may return a request's fill before it frees
+that request's buffer slot, and the block may then send a new request with the same id
+while the slot is still held. The L2 side must therefore count its credits by slots and
+accept an id again as soon as that id's fill has been sent.
+
 L2 fill port
 ~~~~~~~~~~~~
 

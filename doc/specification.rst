@@ -137,6 +137,11 @@ The head stalls, with no state change, when any of these holds:
 * The data FIFO is full.
 * A new line is needed and no way is eligible.
 
+Every stall term reads the state at the start of the cycle, so a fill-table entry, a FIFO
+entry or a pin that is freed at an edge counts from the next cycle on. A sector's pending bit
+is cleared in the cycle of its SRAM write, together with the freeing of its fill entry. Were
+it cleared one edge earlier, a lookup in between could send a second L2 request for the sector.
+
 In the A1 stepping the first term is gated so that a head whose tag hits a valid sector
 proceeds with the fill table full (see Spare cells and the A1 respin).
 
