@@ -69,7 +69,8 @@ $(MODEL_BUILD)/$(1).m: $(MODEL_BUILD)/$(1).stamp
 		&& mv $$@.new $$@
 
 $(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
-	@command -v rumur > /dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; } > $(MODEL_BUILD)/install.log 2>&1 \
+		|| { echo "rumur is not installed and the Debian package rumur could not be installed"; exit 1; }
 	rumur --threads $(MODEL_THREADS) --output $$@.c $$<
 	$(MODEL_CC) -O2 -mcx16 -o $$@ $$@.c -lpthread
 
