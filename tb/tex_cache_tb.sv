@@ -16,6 +16,7 @@ module tex_cache_tb;
     logic [31:0] accepted;
     logic [7:0]  gen_low;
     logic        measured;
+    logic        exact;
   } record_t;
 
   typedef struct packed {
@@ -48,6 +49,7 @@ module tex_cache_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
 
   logic         req_valid = 1'b0;
   logic         req_ready;
@@ -110,7 +112,7 @@ module tex_cache_tb;
     .ring_out_data (ring_out_data),
     .ring_node_id  (NODE_ID),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (23'd0),
     .scan_out      (scan_out)
   );
@@ -227,6 +229,9 @@ module tex_cache_tb;
   int unsigned measured_last = 0;
   int unsigned latency_max = 0;
   int unsigned latency_min = 0;
+  bit          exact_on = 0;
+  int unsigned exact_count = 0;
+  int unsigned exact_misses = 0;
   bit          span_armed = 0;
   int unsigned span_start = 0;
 
@@ -251,6 +256,9 @@ module tex_cache_tb;
   int          slow_delay = 200;
   int unsigned l2_requests_since_reset = 0;
   int unsigned l2_requests_total = 0;
+  int          l2_seen [sector_t];
+  logic [31:0] hits_mark = '0;
+  logic [31:0] misses_mark = '0;
   bit          inject_pending = 0;
   logic [4:0]  inject_id = '0;
 
@@ -329,6 +337,7 @@ module tex_cache_tb;
     record.accepted = cycle;
     record.gen_low = gen_floor;
     record.measured = measure_on;
+    record.exact = exact_on;
     expect_queue.push_back(record);
     quads_accepted++;
     if (span_armed) begin
@@ -406,6 +415,14 @@ module tex_cache_tb;
     groups_since_reset++;
     last_group_cycle = cycle;
     latency = cycle - record.accepted;
+    if (record.exact) begin
+      exact_count++;
+      if (latency != 11) begin
+        if (exact_misses < 3)
+          fail($sformatf("conflict-free hit quad accepted at cycle %0d took %0d cycles, expected 11", record.accepted, latency));
+        exact_misses++;
+      end
+    end
     if (record.measured) begin
       if (measured_count == 0) begin
         measured_first = cycle;
@@ -448,6 +465,8 @@ module tex_cache_tb;
     out_sector[id] = sector;
     out_due[id] = cycle + 32'(delay);
     outstanding[sector] = 1;
+    if (l2_seen.exists(sector)) l2_seen[sector]++;
+    else l2_seen[sector] = 1;
     l2_requests_since_reset++;
     l2_requests_total++;
   endfunction
@@ -700,6 +719,7 @@ module tex_cache_tb;
     end
     for (int id = 0; id < 32; id++) out_valid[id] = 0;
     outstanding.delete();
+    l2_seen.delete();
     credit_avail = 0;
     credit_owed = l2_depth;
     inject_pending = 0;
@@ -999,6 +1019,227 @@ module tex_cache_tb;
     l2_hold = 0;
   endtask
 
+  // exact accounting
+  // the L2 requests since the last check must name exactly the listed sectors, each once
+  function automatic void expect_fetches(sector_list_t expected, string name);
+    bit wanted [sector_t];
+    int wrong;
+    wrong = 0;
+    foreach (expected[index]) begin
+      wanted[expected[index]] = 1;
+      if (!l2_seen.exists(expected[index])) begin
+        if (wrong < 3) fail($sformatf("%s: sector %h was not fetched from L2", name, expected[index]));
+        wrong++;
+      end else if (l2_seen[expected[index]] != 1) begin
+        if (wrong < 3) fail($sformatf("%s: sector %h fetched %0d times", name, expected[index], l2_seen[expected[index]]));
+        wrong++;
+      end
+    end
+    foreach (l2_seen[sector]) begin
+      if (!wanted.exists(sector)) begin
+        if (wrong < 3) fail($sformatf("%s: sector %h fetched from L2, expected to hit", name, sector));
+        wrong++;
+      end
+    end
+    if (wrong > 3) fail($sformatf("%s: %0d sectors fetched against the expected %0d", name, l2_seen.size(), expected.size()));
+    l2_seen.delete();
+  endfunction
+
+  // a mark at a quiet point starts both counts afresh
+  task automatic mark_accounting();
+    l2_seen.delete();
+    read_value(HITS, hits_mark);
+    read_value(MISSES, misses_mark);
+  endtask
+
+  // HITS and MISSES must have moved by exactly these counts since the mark
+  task automatic check_events(int hits, int misses, string name);
+    logic [31:0] hits_now;
+    logic [31:0] misses_now;
+    read_value(HITS, hits_now);
+    read_value(MISSES, misses_now);
+    if (hits_now - hits_mark != 32'(hits) || misses_now - misses_mark != 32'(misses))
+      fail($sformatf("%s: HITS rose by %0d and MISSES by %0d, expected %0d and %0d", name, hits_now - hits_mark, misses_now - misses_mark,
+                     hits, misses));
+    hits_mark = hits_now;
+    misses_mark = misses_now;
+  endtask
+
+  // sectors in quads of at most four per bank, each bank's sectors kept in order
+  function automatic void send_spread(sector_list_t list);
+    sector_t bank_list [4][$];
+    int left;
+    foreach (list[index]) bank_list[list[index][3:2]].push_back(list[index]);
+    left = list.size();
+    while (left > 0) begin
+      sector_t quad[$];
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int count = 0; count < 4 && bank_list[bank].size() != 0; count++) quad.push_back(bank_list[bank].pop_front());
+      end
+      left -= quad.size();
+      send(quad);
+    end
+  endfunction
+
+  // sweep lines
+  // the index sits in the low tag bits, so the lines of one set differ, and the
+  // complemented pass sees every tag bit of every way at its other value
+  function automatic sector_t line_sector(int bank, int set, int index, int part, bit complement);
+    logic [31:0] mix;
+    logic [26:0] tag;
+    mix = texel_word(sector_of(index, set, bank, 0), 3'd5, 8'h3c);
+    tag = {mix[23:0], 3'(index)};
+    if (complement) tag = ~tag;
+    return {tag, 4'(set), 2'(bank), 2'(part)};
+  endfunction
+
+  // every sector twice while the fills are held, so that the second lookup finds it pending
+  task automatic send_twice_held(sector_list_t list);
+    int unsigned target;
+    int waited;
+    while (l2_outstanding() != 0) @(negedge core_clk);
+    target = l2_requests_since_reset + 32'(list.size());
+    l2_hold = 1;
+    send_spread(list);
+    send_spread(list);
+    waited = 0;
+    while (l2_requests_since_reset < target && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_cycles(12);
+    l2_hold = 0;
+  endtask
+
+  // all 16 sets x 4 ways x 4 sectors of every bank on an empty cache, in way
+  // order so that each line takes the lowest empty way, then every sector again
+  task automatic sweep(bit complement);
+    sector_t all[$];
+    sector_t none[$];
+    mark_accounting();
+    /* verilator unroll_disable */
+    for (int way = 0; way < 4; way++) begin
+      /* verilator unroll_disable */
+      for (int part = 0; part < 4; part++) begin
+        // seven sets at a time, so that no bank's fill table fills and stalls the second lookups
+        /* verilator unroll_disable */
+        for (int first = 0; first < 16; first += 7) begin
+          sector_t list[$];
+          for (int set = first; set < first + 7 && set < 16; set++)
+            for (int bank = 0; bank < 4; bank++) list.push_back(line_sector(bank, set, way, part, complement));
+          send_twice_held(list);
+          foreach (list[index]) all.push_back(list[index]);
+        end
+      end
+    end
+    wait_quiet();
+    expect_fetches(all, "sweep fill");
+    check_events(all.size(), all.size(), "sweep fill");
+    send_spread(all);
+    wait_quiet();
+    expect_fetches(none, "sweep reread");
+    check_events(all.size(), 0, "sweep reread");
+  endtask
+
+  // the sweep leaves every pointer at way 0, so a fifth and a sixth line in
+  // every set must replace ways 0 and 1 and keep ways 2 and 3
+  task automatic replacement_check(bit complement);
+    sector_t fifth[$];
+    sector_t sixth[$];
+    sector_t kept[$];
+    sector_t replaced[$];
+    sector_t none[$];
+    for (int set = 0; set < 16; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        fifth.push_back(line_sector(bank, set, 4, 0, complement));
+        sixth.push_back(line_sector(bank, set, 5, 0, complement));
+        replaced.push_back(line_sector(bank, set, 0, 0, complement));
+        replaced.push_back(line_sector(bank, set, 1, 0, complement));
+        kept.push_back(line_sector(bank, set, 4, 0, complement));
+        kept.push_back(line_sector(bank, set, 5, 0, complement));
+        for (int part = 0; part < 4; part++) begin
+          kept.push_back(line_sector(bank, set, 2, part, complement));
+          kept.push_back(line_sector(bank, set, 3, part, complement));
+        end
+      end
+    end
+    mark_accounting();
+    send_spread(fifth);
+    send_spread(sixth);
+    wait_quiet();
+    expect_fetches({fifth, sixth}, "fifth and sixth lines");
+    send_spread(kept);
+    wait_quiet();
+    expect_fetches(none, "lines kept by round robin");
+    send_spread(replaced);
+    wait_quiet();
+    expect_fetches(replaced, "lines replaced by round robin");
+    check_events(kept.size(), fifth.size() + sixth.size() + replaced.size(), "replacement");
+  endtask
+
+  // the replacement check leaves lines 4, 5, 0 and 1 in ways 0 to 3 with the
+  // pointer at way 0. A new line moves it to way 1, and the next new line must
+  // take way 1 while a pending sector of way 0 holds the data FIFO with hits to
+  // way 3 behind it.
+  task automatic pinned_victim(int bank, int set, int pins, bit complement);
+    sector_t blocker;
+    sector_t pinned;
+    sector_t none[$];
+    blocker = line_sector(bank, set, 6, 1, complement);
+    pinned = line_sector(bank, set, 1, 0, complement);
+    mark_accounting();
+    send_one(line_sector(bank, set, 6, 0, complement));
+    wait_quiet();
+
+    slow_sector = blocker;
+    slow_delay = 80;
+    slow_enable = 1;
+    send_one(blocker);
+    for (int index = 0; index < pins; index++) send_one(pinned);
+    send_one(line_sector(bank, set, 7, 0, complement));
+    wait_quiet();
+    slow_enable = 0;
+    expect_fetches({line_sector(bank, set, 6, 0, complement), blocker, line_sector(bank, set, 7, 0, complement)},
+                   $sformatf("bank %0d set %0d, new lines beside a held data FIFO", bank, set));
+
+    send_spread({line_sector(bank, set, 6, 0, complement), blocker, line_sector(bank, set, 0, 0, complement), pinned,
+                 line_sector(bank, set, 7, 0, complement)});
+    wait_quiet();
+    expect_fetches(none, $sformatf("bank %0d set %0d, lines that the held FIFO kept", bank, set));
+    send_one(line_sector(bank, set, 5, 0, complement));
+    wait_quiet();
+    expect_fetches({line_sector(bank, set, 5, 0, complement)}, $sformatf("bank %0d set %0d, the line of way 1", bank, set));
+    check_events(pins + 5, 4, $sformatf("bank %0d set %0d, held FIFO", bank, set));
+  endtask
+
+  // with way 0 pending, ways 2 and 3 pinned and the pointer at way 0, way 1 is
+  // the only eligible way and a new line must take it at once
+  task automatic sole_victim(int bank, int set, bit complement);
+    sector_t blocker;
+    sector_t none[$];
+    blocker = line_sector(bank, set, 4, 1, complement);
+    mark_accounting();
+    slow_sector = blocker;
+    slow_delay = 80;
+    slow_enable = 1;
+    send_one(blocker);
+    send_one(line_sector(bank, set, 0, 0, complement));
+    send_one(line_sector(bank, set, 1, 0, complement));
+    send_one(line_sector(bank, set, 6, 0, complement));
+    wait_quiet();
+    slow_enable = 0;
+    expect_fetches({blocker, line_sector(bank, set, 6, 0, complement)}, $sformatf("bank %0d set %0d, the only eligible way", bank, set));
+
+    send_spread({line_sector(bank, set, 4, 0, complement), blocker, line_sector(bank, set, 0, 0, complement),
+                 line_sector(bank, set, 1, 0, complement), line_sector(bank, set, 6, 0, complement)});
+    wait_quiet();
+    expect_fetches(none, $sformatf("bank %0d set %0d, lines beside the only eligible way", bank, set));
+    send_one(line_sector(bank, set, 5, 0, complement));
+    wait_quiet();
+    expect_fetches({line_sector(bank, set, 5, 0, complement)}, $sformatf("bank %0d set %0d, the line of way 1", bank, set));
+    check_events(7, 3, $sformatf("bank %0d set %0d, the only eligible way", bank, set));
+  endtask
+
   // tests
   // loops that wait are kept rolled, because the simulator would copy every iteration into one function
   task automatic run_workload();
@@ -1017,8 +1258,9 @@ module tex_cache_tb;
     end
     wait_quiet();
 
-    // steady state of conflict-free hits
+    // steady state of conflict-free hits, each one timed
     measure_on = 1;
+    exact_on = 1;
     for (int index = 0; index < 2000; index++) begin
       int skipped;
       skipped = (random_range(0, 7) == 0) ? random_range(0, 3) : 4;
@@ -1038,6 +1280,17 @@ module tex_cache_tb;
     if (latency_min != 11 || latency_max != 11)
       fail($sformatf("conflict-free hit latency from %0d to %0d cycles, expected 11", latency_min, latency_max));
     if (l2_requests_since_reset != 512) fail($sformatf("%0d L2 requests, expected 512 from the warm-up alone", l2_requests_since_reset));
+
+    // each of the 15 bank combinations, one sector per bank
+    for (int index = 0; index < 300; index++) begin
+      list.delete();
+      for (int bank = 0; bank < 4; bank++) if ((index % 15 + 1) & (1 << bank)) list.push_back(pool[128*bank + random_range(0, 127)]);
+      send(list);
+    end
+    wait_quiet();
+    exact_on = 0;
+    if (exact_count != 2300) fail($sformatf("%0d of 2300 timed hit groups arrived", exact_count));
+    if (l2_requests_since_reset != 512) fail($sformatf("%0d L2 requests after the timed hits, expected 512", l2_requests_since_reset));
     check_counters();
   endtask
 
@@ -1276,6 +1529,26 @@ module tex_cache_tb;
       for (int way = 0; way < 4; way++) send_one(ways[way]);
       wait_quiet();
       slow_enable = 0;
+    end
+    check_counters();
+
+    // every line of every bank, then replacement in every set
+    // the second pass complements every tag. The held-FIFO rounds differ in
+    // length, so the set's entries sit at different places in the data FIFO.
+    l2_delay_min = 4;
+    l2_delay_max = 12;
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 2; pass++) begin
+      invalidate(0, 1);
+      sweep(pass == 1);
+      replacement_check(pass == 1);
+    end
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++) begin
+      pinned_victim(bank, 3, 14, 1);
+      pinned_victim(bank, 10, 13, 1);
+      pinned_victim(bank, 13, 14, 1);
+      sole_victim(bank, 6, 1);
     end
     check_counters();
   endtask
@@ -1604,6 +1877,15 @@ module tex_cache_tb;
         end
       join_none
       wait (!ring_rst_n);
+
+      // the test bypass of both reset synchronizers, raised while both resets
+      // are held, passes the same reset on, so every port must stay quiet
+      if (round == 1) begin
+        #(2.0 * core_period);
+        scan_mode = 1'b1;
+        #(20.0 * core_period);
+        scan_mode = 1'b0;
+      end
       if (round == 3) ring_finish(reply, lost);
       ring_start(own_packet_of(0, QUADS, 0));
       wait (core_rst_n && ring_rst_n);
@@ -1669,6 +1951,7 @@ module tex_cache_tb;
       "misses": l2_depth = 4;
       "registers": l2_depth = 5;
       "reset_core": l2_depth = 3;
+      "pinning": l2_depth = 28;
       "random": l2_depth = random_range(3, 8);
       default: l2_depth = 6;
     endcase
