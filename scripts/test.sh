@@ -42,7 +42,7 @@ step lock signoff lock
 
 # function checks, one level per process
 for level in tex_bank tex_coalescer tex_cache; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 --out $log/function-$level \
+  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 4 --out $log/function-$level \
     >"$log/function-$level.log" 2>&1 &
   eval "pid_$level=$!"
 done
