@@ -38,6 +38,7 @@ module tex_cache_tb;
 
   // run settings
   string test_name = "workload";
+  string stepping = "A0";
   int unsigned seed = 1;
   real core_period = 1.0;
   real ring_period = 10.01;
@@ -197,6 +198,7 @@ module tex_cache_tb;
 
   record_t expect_queue[$];
   int unsigned quads_accepted = 0;
+  int unsigned last_accepted = 0;
   int unsigned groups_received = 0;
   int unsigned groups_since_reset = 0;
   int unsigned quads_lost = 0;
@@ -261,6 +263,16 @@ module tex_cache_tb;
   logic [31:0] misses_mark = '0;
   bit          inject_pending = 0;
   logic [4:0]  inject_id = '0;
+
+  // L2 buffer slots, which are freed apart from the fill-table ids
+  bit          out_slot [32];
+  int          slots_kept = 0;
+  bit          credit_at_take = 0;
+  bit          slot_kept [sector_t];
+  bit          fill_held [sector_t];
+  int          l2_id_of [sector_t];
+  int unsigned l2_cycle_of [sector_t];
+  int unsigned fill_cycle_of [sector_t];
 
   // ring master
   packet_t ring_send = '0;
@@ -335,6 +347,7 @@ module tex_cache_tb;
     record.quad = quad;
     record.number = quads_accepted;
     record.accepted = cycle;
+    last_accepted = cycle;
     record.gen_low = gen_floor;
     record.measured = measure_on;
     record.exact = exact_on;
@@ -461,10 +474,17 @@ module tex_cache_tb;
     if (no_eviction && fetch_check && fetched.exists(sector)) fail($sformatf("sector %h fetched from L2 a second time", sector));
     fetched[sector] = 1;
     delay = (slow_enable && sector == slow_sector) ? slow_delay : random_range(l2_delay_min, l2_delay_max);
+    if (fill_held.exists(sector)) delay = 0;
     out_valid[id] = 1;
     out_sector[id] = sector;
     out_due[id] = cycle + 32'(delay);
     outstanding[sector] = 1;
+    l2_id_of[sector] = id;
+    l2_cycle_of[sector] = cycle;
+
+    // the slot is freed now or at the fill, and the test may keep it past the fill
+    out_slot[id] = !credit_at_take;
+    if (credit_at_take) credit_owed++;
     if (l2_seen.exists(sector)) l2_seen[sector]++;
     else l2_seen[sector] = 1;
     l2_requests_since_reset++;
@@ -482,7 +502,7 @@ module tex_cache_tb;
       due = 0;
       if (!l2_hold) begin
         for (int id = 0; id < 32; id++) begin
-          if (out_valid[id] && out_due[id] <= cycle) begin
+          if (out_valid[id] && out_due[id] <= cycle && !fill_held.exists(out_sector[id])) begin
             due++;
             if (random_range(1, due) == 1) chosen = id;
           end
@@ -498,7 +518,12 @@ module tex_cache_tb;
         l2_fill_data <= sector_data(out_sector[chosen], mem_gen);
         out_valid[chosen] = 0;
         outstanding.delete(out_sector[chosen]);
-        credit_owed++;
+        fill_cycle_of[out_sector[chosen]] = cycle + 1;
+        if (out_slot[chosen]) begin
+          if (slot_kept.exists(out_sector[chosen])) slots_kept++;
+          else credit_owed++;
+        end
+        out_slot[chosen] = 0;
       end
     end
     l2_credit_q <= 1'b0;
@@ -717,8 +742,17 @@ module tex_cache_tb;
       lookup_sector[bank].delete();
       lookup_quad[bank].delete();
     end
-    for (int id = 0; id < 32; id++) out_valid[id] = 0;
+    for (int id = 0; id < 32; id++) begin
+      out_valid[id] = 0;
+      out_slot[id] = 0;
+    end
     outstanding.delete();
+    slots_kept = 0;
+    slot_kept.delete();
+    fill_held.delete();
+    l2_id_of.delete();
+    l2_cycle_of.delete();
+    fill_cycle_of.delete();
     l2_seen.delete();
     credit_avail = 0;
     credit_owed = l2_depth;
@@ -1018,6 +1052,32 @@ module tex_cache_tb;
     if (credit_avail != 0) fail($sformatf("%0d L2 credits unused after %0d cycles with misses waiting", credit_avail, hold_cycles));
     l2_hold = 0;
   endtask
+
+  // waits on the L2 ports
+  task automatic wait_l2_request(sector_t sector, string name);
+    int waited;
+    waited = 0;
+    while (!l2_id_of.exists(sector) && waited < 500) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!l2_id_of.exists(sector)) fail($sformatf("%s: no L2 request for sector %h in 500 cycles", name, sector));
+  endtask
+
+  task automatic wait_l2_fill(sector_t sector, string name);
+    int waited;
+    waited = 0;
+    while (!fill_cycle_of.exists(sector) && waited < 500) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!fill_cycle_of.exists(sector)) fail($sformatf("%s: the fill of sector %h was not sent in 500 cycles", name, sector));
+  endtask
+
+  function automatic void release_slots();
+    credit_owed += slots_kept;
+    slots_kept = 0;
+  endfunction
 
   // exact accounting
   // the L2 requests since the last check must name exactly the listed sectors, each once
@@ -1362,6 +1422,131 @@ module tex_cache_tb;
     check_counters();
   endtask
 
+  // An id may come back once its fill has been sent, while the L2 still holds
+  // the slot of its first request. The seven held fills leave one entry free.
+  task automatic id_before_credit(int bank);
+    sector_t held[$];
+    sector_t first;
+    sector_t second;
+    string name;
+    name = $sformatf("bank %0d, id used again before its credit", bank);
+    for (int set = 0; set < 7; set++) held.push_back(sector_of(7000, set, bank, 0));
+    first = sector_of(7000, 7, bank, 0);
+    second = sector_of(7000, 8, bank, 0);
+    mark_accounting();
+
+    // seven fills held, their slots freed at once
+    credit_at_take = 1;
+    foreach (held[index]) fill_held[held[index]] = 1;
+    send(held);
+    foreach (held[index]) wait_l2_request(held[index], name);
+    credit_at_take = 0;
+
+    // the last entry, filled in the first allowed cycle with its slot kept
+    slot_kept[first] = 1;
+    slow_sector = first;
+    slow_delay = 0;
+    slow_enable = 1;
+    send_one(first);
+    wait_l2_fill(first, name);
+    slow_enable = 0;
+    wait_cycles(8);
+
+    send_one(second);
+    wait_l2_request(second, name);
+    if (l2_id_of.exists(second) && l2_id_of[second] != l2_id_of[first])
+      fail($sformatf("%s: sector %h left with id %0d, but the only free entry was id %0d of sector %h", name, second, l2_id_of[second],
+                     l2_id_of[first], first));
+
+    // the second fill, then the kept slot, then the held fills
+    wait_l2_fill(second, name);
+    wait_cycles(4);
+    release_slots();
+    wait_cycles(4);
+    fill_held.delete();
+    wait_quiet();
+    expect_fetches({held, first, second}, name);
+    check_events(0, 9, name);
+    read_check(STATUS, 0);
+  endtask
+
+  // A fill takes the top's fill register and the bank's input register (and
+  // the relay of u_bank3) and is written at the next edge, and a request taken
+  // at edge 1 is looked up at edge 7. Offset 0 puts the second lookup in the
+  // cycle that ends at the write.
+  task automatic pending_at_fill(int bank, int offset);
+    sector_t sector;
+    int unsigned taken_at;
+    int lead;
+    string name;
+    name = $sformatf("bank %0d, second lookup %0d cycles from the fill write", bank, offset);
+    sector = sector_of(7100 + 8 * bank + offset, 10 + offset, bank, 3);
+    lead = 4 - offset - (bank == 3 ? 1 : 0);
+    mark_accounting();
+    fill_held[sector] = 1;
+    send_one(sector);
+    wait_l2_request(sector, name);
+    wait_cycles(4);
+
+    @(negedge core_clk);
+    send_one(sector);
+    taken_at = cycle + 2;
+    wait_cycles(lead);
+    @(negedge core_clk);
+    fill_held.delete(sector);
+    wait_l2_fill(sector, name);
+    if (last_accepted != taken_at || !fill_cycle_of.exists(sector) || fill_cycle_of[sector] != taken_at + 32'(lead))
+      fail($sformatf("%s: second request taken at cycle %0d and fill at %0d, expected %0d and %0d", name, last_accepted,
+                     fill_cycle_of.exists(sector) ? fill_cycle_of[sector] : 0, taken_at, taken_at + 32'(lead)));
+    wait_quiet();
+    expect_fetches({sector}, name);
+    check_events(1, 1, name);
+  endtask
+
+  // With a full fill table A0 looks up nothing, and A1 lets the hits to valid
+  // sectors pass. The misses are other sectors of the hits' lines, so no line
+  // is replaced.
+  task automatic hits_past_full_table(int bank);
+    sector_t valid[$];
+    sector_t missing[$];
+    logic [31:0] hits;
+    logic [31:0] misses;
+    int expected_hits;
+    string name;
+    name = $sformatf("bank %0d, hits behind a full fill table", bank);
+    for (int set = 0; set < 4; set++) valid.push_back(sector_of(7300, set, bank, 0));
+    for (int index = 0; index < 8; index++) missing.push_back(sector_of(7300, index % 4, bank, 1 + index / 4));
+    touch(valid, 4, name);
+    mark_accounting();
+
+    // eight fills held with their slots freed, then the hits
+    credit_at_take = 1;
+    foreach (missing[index]) fill_held[missing[index]] = 1;
+    send(missing);
+    foreach (valid[index]) send_one(valid[index]);
+    foreach (missing[index]) wait_l2_request(missing[index], name);
+    credit_at_take = 0;
+    wait_cycles(60);
+    expected_hits = (stepping == "A1") ? valid.size() : 0;
+    read_value(HITS, hits);
+    read_value(MISSES, misses);
+    if (hits - hits_mark != 32'(expected_hits) || misses - misses_mark != 8)
+      fail($sformatf("%s: HITS rose by %0d and MISSES by %0d with the table full in %s, expected %0d and 8", name, hits - hits_mark,
+                     misses - misses_mark, stepping, expected_hits));
+
+    // one fill frees an entry
+    fill_held.delete(missing[5]);
+    wait_l2_fill(missing[5], name);
+    wait_cycles(30);
+    read_value(HITS, hits);
+    if (hits - hits_mark != 32'(valid.size()))
+      fail($sformatf("%s: HITS rose by %0d after an entry freed, expected %0d", name, hits - hits_mark, valid.size()));
+    fill_held.delete();
+    wait_quiet();
+    expect_fetches(missing, name);
+    check_events(valid.size(), missing.size(), name);
+  endtask
+
   task automatic run_misses();
     sector_t pool[$];
     sector_t list[$];
@@ -1425,6 +1610,19 @@ module tex_cache_tb;
     if (credit_owed != l2_depth) fail($sformatf("%0d credits owed, expected all %0d", credit_owed, l2_depth));
     l2_credit_hold = 0;
     wait_quiet();
+
+    // directed cases of the protocol models
+    l2_delay_min = 10;
+    l2_delay_max = 30;
+    id_before_credit(1);
+    id_before_credit(2);
+    /* verilator unroll_disable */
+    for (int offset = -2; offset <= 2; offset++) begin
+      pending_at_fill(0, offset);
+      pending_at_fill(3, offset);
+    end
+    hits_past_full_table(0);
+    hits_past_full_table(3);
 
     // lines of one set replaced over and over
     l2_delay_min = 5;
@@ -1494,6 +1692,7 @@ module tex_cache_tb;
     /* verilator unroll_disable */
     for (int bank = 0; bank < 4; bank += 3) begin
       sector_t ways[4];
+      sector_t new_line;
       int filler_bank;
       int other_bank;
       for (int way = 0; way < 4; way++) ways[way] = sector_of(130 + way, 5, bank, 0);
@@ -1501,6 +1700,11 @@ module tex_cache_tb;
       wait_quiet();
 
       // a miss behind a full fill table, with hits to all four ways queued behind it
+      // The set was filled in way order, so the pointer is at way 0 and the
+      // miss replaces ways[0]. Queued requests pin nothing, so each of the next
+      // three misses replaces the way after its own, and ways[3] waits for way
+      // 0 to unpin. The last quad then hits all four lines.
+      mark_accounting();
       l2_hold = 1;
       list.delete();
       for (int set = 0; set < 9; set++) if (set != 5) list.push_back(sector_of(140 + bank, set, bank, 1));
@@ -1513,22 +1717,34 @@ module tex_cache_tb;
       wait_cycles(300);
       l2_hold = 0;
       wait_quiet();
+      list.delete();
+      for (int set = 0; set < 9; set++) if (set != 5) list.push_back(sector_of(140 + bank, set, bank, 1));
+      expect_fetches({list, sector_of(150, 5, bank, 2), ways[0], ways[1], ways[2], ways[3]},
+                     $sformatf("bank %0d, a miss behind a full fill table with queued hits", bank));
+      check_events(4, 13, $sformatf("bank %0d, a miss behind a full fill table with queued hits", bank));
 
       // every way pinned by looked-up requests outside the window
       for (int way = 0; way < 4; way++) send_one(ways[way]);
       wait_quiet();
+      l2_seen.delete();
       other_bank = (bank + 1) % 4;
       filler_bank = (bank + 2) % 4;
       slow_sector = sector_of(160 + bank, 2, other_bank, 0);
-      slow_delay = 300;
-      slow_enable = 1;
+      new_line = sector_of(151, 5, bank, 3);
+      fill_held[slow_sector] = 1;
       send_one(slow_sector);
       for (int index = 0; index < 7; index++) send_one(pick_in_bank(pool, filler_bank));
       for (int way = 0; way < 4; way++) send_one(ways[way]);
-      send_one(sector_of(151, 5, bank, 3));
+      send_one(new_line);
       for (int way = 0; way < 4; way++) send_one(ways[way]);
+      wait_cycles(200);
+      if (l2_id_of.exists(new_line))
+        fail($sformatf("bank %0d: a miss to set 5 left for L2 at cycle %0d while every way was pinned", bank, l2_cycle_of[new_line]));
+      fill_held.delete();
       wait_quiet();
-      slow_enable = 0;
+      if (!l2_seen.exists(new_line) || l2_seen[new_line] != 1)
+        fail($sformatf("bank %0d: the miss behind four pinned ways was not fetched exactly once", bank));
+      l2_seen.delete();
     end
     check_counters();
 
@@ -1941,10 +2157,15 @@ module tex_cache_tb;
     string period_text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stepping=%s", stepping));
     if ($value$plusargs("period_ns=%s", period_text)) core_period = period_text.atoreal();
     random_state = random_state ^ {32'(seed), ~32'(seed)};
     void'(random32());
-    $display("test %s seed %0d core period %.3f ns ring period %.3f ns", test_name, seed, core_period, ring_period);
+    $display("test %s seed %0d stepping %s core period %.3f ns ring period %.3f ns", test_name, seed, stepping, core_period, ring_period);
+    if (stepping != "A0" && stepping != "A1") begin
+      fail($sformatf("unknown stepping %s", stepping));
+      finish_now();
+    end
 
     case (test_name)
       "workload": l2_depth = 8;
