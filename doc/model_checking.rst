@@ -376,3 +376,33 @@ first and the third.
 * The top leaves reset before the partitions, no message is sent to a partition in reset,
   and the L2 side drops its requests with the core reset and grants credits only from the
   release latency on.
+
+Tests of the findings
+---------------------
+
+Each finding above has its directed test in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - What the run checks
+   * - L2 id used again before its credit returns
+     - ``misses``
+     - the second request leaves with the first one's id while that credit is held, and each sector is fetched once
+   * - A1 has an effect only with a data FIFO deeper than the fill table
+     - ``misses``
+     - hits behind a full fill table leave HITS flat in A0 and pass once an entry frees
+   * - the pin rule hidden by least-recent-use replacement
+     - ``pinning``
+     - with every way of a set pinned, a miss to it does not reach L2 until a pin is released
+   * - pinning by queued requests deadlocks
+     - ``pinning``
+     - review case 4 drains, with exact fetches, HITS and MISSES
+   * - early credit, or an L2 kept running through reset
+     - ``reset_core``
+     - the first credit in the first allowed cycle, and every credit used after each core reset
+   * - the pending bit must clear at the SRAM write
+     - ``misses``
+     - a second request at each offset from -2 to +2 cycles around the fill's write sends one L2 request only
