@@ -12,15 +12,48 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform/lef/fakeram7_64x256.lef]
 
-# slow corner, every threshold flavor the netlist may use
+# every threshold flavor the netlist may use, at the slow corner alone up to placement and
+# at each corner named in CORNERS from the clock tree on
 source $platform/liberty_suppressions.tcl
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+set corner_process {slow SS typical TT fast FF}
+
+proc read_libraries {process {corner ""}} {
+  global lib_dir
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach flavor {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      # one fast library stands under two names, so only the first is read
+      read_liberty {*}$scope [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  # the SRAM has a typical view only, which stands in at every corner
+  read_liberty {*}$scope $lib_dir/fakeram7_64x256.lib
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_libraries [dict get $corner_process $corner] $corner
+  }
+} else {
+  set corners {}
+  read_libraries SS
+}
+
+# the top's partitions by their timing views, one for each corner
+proc read_block_views {} {
+  global corners
+  if {![info exists ::env(PARTITION_VIEWS)]} {
+    return
+  }
+  foreach stem $::env(PARTITION_VIEWS) {
+    foreach corner $corners {
+      read_liberty -corner $corner ${stem}_$corner.lib
+    }
+  }
+}
 
 # cells kept out of repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -103,7 +136,7 @@ proc scan_twin {master_name} {
 }
 
 proc is_synchronizer {inst_name} {
-  return [regexp {stage[12]_q} $inst_name]
+  return [regexp {(^|\.)stage[12]_q(\$|\\?\[)} $inst_name]
 }
 
 proc scan_swap_growth {block} {

@@ -6,7 +6,7 @@ ifndef LAYOUT_TOOL
 include tools/layout.mk
 endif
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place layout check-floorplan check-floorplan-bad FORCE
 
 # netlists and constraints, overridable per level while a level has no synthesis yet
 $(foreach level,$(FLOW_LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/synth/$(level).v))
@@ -76,6 +76,93 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 place: $(addprefix place-,$(FLOW_LEVELS))
+
+# from the clock tree on, every stage times both corners, and the top reads its partitions
+# by the timing views of their finished layouts
+CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
+GDS_TOOL ?= klayout -zz -r
+platform_dir = $(FLOW_HOME)/platforms/asap7
+
+partition_views = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)))
+partition_view_libs = $(foreach stem,$(call partition_views,$(1)),$(foreach corner,$(CORNERS),$(stem)_$(corner).lib))
+final_lefs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).lef))
+final_gds = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).gds))
+
+late_inputs = $(call level_sdcs,$(1)) flow/common.tcl flow/reports.tcl flow/ports.tcl flow/settings/$(1).tcl $(call partition_view_libs,$(1))
+cts_inputs = $(BUILD)/$(1)/place/$(1).odb flow/cts.tcl $(call late_inputs,$(1)) $(call final_lefs,$(1))
+route_inputs = $(BUILD)/$(1)/cts/$(1).odb flow/route.tcl $(call late_inputs,$(1))
+finish_inputs = $(BUILD)/$(1)/route/$(1).odb flow/finish.tcl $(call late_inputs,$(1))
+gds_inputs = $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call final_lefs,$(1)) $(call final_gds,$(1))
+views_inputs = $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef flow/views.tcl flow/common.tcl \
+	flow/settings/$(1).tcl $(call level_sdcs,$(1))
+
+late_environment = $(call layout_environment,$(1),$(2)) CORNERS="$(CORNERS)" PARTITIONS="$(PARTITIONS)" \
+	PARTITION_VIEWS="$(call partition_views,$(1))" PLACED_LEFS="$(call block_lefs,$(1))" FINAL_LEFS="$(call final_lefs,$(1))"
+route_tool = $(if $(filter $(1),$(PARTITIONS)),$(LAYOUT_TOOL),$(LAYOUT_TOOL_WIDE))
+
+define late_stages
+$(BUILD)/$(1)/cts/inputs.sha256: $(call cts_inputs,$(1)) FORCE
+	@$$(call stamp,$$@,$(call cts_inputs,$(1)))
+
+$(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha256
+	$(call late_environment,$(1),cts) $$(LAYOUT_TOOL) flow/cts.tcl \
+		> $(BUILD)/$(1)/cts/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/cts/$(1).log; exit 1; }
+	@cat $(BUILD)/$(1)/cts/timing.txt
+
+$(BUILD)/$(1)/route/inputs.sha256: $(call route_inputs,$(1)) FORCE
+	@$$(call stamp,$$@,$(call route_inputs,$(1)))
+
+$(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha256
+	$(call late_environment,$(1),route) $$(call route_tool,$(1)) flow/route.tcl \
+		> $(BUILD)/$(1)/route/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/route/$(1).log; exit 1; }
+	@cat $(BUILD)/$(1)/route/timing.txt $(BUILD)/$(1)/route/track_use.txt
+
+$(BUILD)/$(1)/final/inputs.sha256: $(call finish_inputs,$(1)) FORCE
+	@$$(call stamp,$$@,$(call finish_inputs,$(1)))
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha256
+	$(call late_environment,$(1),final) $$(LAYOUT_TOOL) flow/finish.tcl \
+		> $(BUILD)/$(1)/final/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/final/$(1).log; exit 1; }
+	@cat $(BUILD)/$(1)/final/timing.txt
+
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/final/$(1).odb
+
+$(BUILD)/$(1)/final/gds.sha256: $(call gds_inputs,$(1)) FORCE
+	@$$(call stamp,$$@,$(call gds_inputs,$(1)))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.sha256
+	$$(GDS_TOOL) flow/gds.py -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out_file=$$@ \
+		-rd technology=$(platform_dir)/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
+		-rd lef_files="$(platform_dir)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+			$(platform_dir)/lef/fakeram7_64x256.lef $(call final_lefs,$(1))" \
+		-rd gds_files="$(foreach flavor,R L SL,$(platform_dir)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(call final_gds,$(1))" \
+		> $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/final/gds.log
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/final/$(1).def IMAGE=$$@ BLOCK_LEFS="$(call final_lefs,$(1))" \
+		$$(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$(1)/final/image.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/final/image.log; exit 1; }
+
+# timing views, one session a corner
+$(BUILD)/$(1)/views/inputs.sha256: $(call views_inputs,$(1)) FORCE
+	@$$(call stamp,$$@,$(call views_inputs,$(1)))
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/inputs.sha256
+	$(call layout_environment,$(1),views) CORNERS=$$(patsubst $(BUILD)/$(1)/views/$(1)_%.lib,%,$$@) \
+		$$(LAYOUT_TOOL) flow/views.tcl > $$(basename $$@).log 2>&1 || { tail -n 20 $$(basename $$@).log; exit 1; }
+
+.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1) views-$(1)
+cts-$(1): $(BUILD)/$(1)/cts/$(1).odb
+route-$(1): $(BUILD)/$(1)/route/$(1).odb
+finish-$(1): $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).png
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call late_stages,$(level))))
+
+layout: $(foreach level,$(FLOW_LEVELS),gds-$(level) finish-$(level)) $(foreach p,$(PARTITIONS),views-$(p))
 
 # the main partition is the one that continuous integration places, and its placed netlist
 # is the one proved equal to the RTL

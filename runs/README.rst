@@ -100,7 +100,42 @@ before the clock tree and routing, and are left blank.
      -
      - unchanged
      - `a1_trial_eco.rst`_
+   * - clock tree to GDS
+     - d25c982 and the new stages
+     - tex_bank
+     - GDS, views, sign-off timing and layout
+     - +59.7 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0
+     - 2,824.0 (16,237 cells)
+     - `layout_partitions.rst`_
+   * - clock tree to GDS
+     - d25c982 and the new stages
+     - tex_coalescer
+     - GDS, views, sign-off timing and layout
+     - +33.4 (sign-off)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 3,743.5 (26,383 cells)
+     - `layout_partitions.rst`_
+   * - clock tree and global route
+     - d25c982 and the new stages
+     - tex_cache
+     - global route, stopped on overflow
+     - +6.1 (tree, estimate)
+     - 0
+     - -1.1 (tree, FF)
+     - 13,596 gcell edges
+     -
+     - 9,183.9 (65,684 cells)
+     - `layout_top_global_route.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
 .. _a1_trial_eco.rst: a1_trial_eco.rst
+.. _layout_partitions.rst: layout_partitions.rst
+.. _layout_top_global_route.rst: layout_top_global_route.rst

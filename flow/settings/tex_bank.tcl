@@ -36,3 +36,39 @@ set reserve_nets {u_tag_loop.tag_hit u_tag_loop.sector_valid}
 set reserve_slack 120
 set setup_margin 120
 set max_wire_length 0
+
+# clock tree
+# insertion delay is the mean latency at the registers at the slow corner, and the top reads
+# it back from the partition's timing view
+set clock_insertion_delay 300
+set clock_insertion_tolerance 30
+set clock_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_max_skew 30
+
+# repair after the tree
+set cts_setup_margin 120
+set hold_margin 10
+# the kit's delay cells are barred with the other fractional sizes, and hold repair needs them
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_hold_cell HB4xp67_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_R
+# a delay cell goes only on an input with this much setup slack, the cell's 105 ps at SS and a margin
+set port_hold_setup_reserve 130
+
+# srams are clocked this far ahead of the registers at the slow corner
+set sram_clock_lead 30
+
+# global and detailed route
+set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
+set route_setup_margin 60
+# regions whose track use global routing reports, found from the placed srams
+set route_regions {
+  logic {0 0 [box_x1 u_data.u_way0.u_ram] [box_y2 u_data.u_way0.u_ram]}
+  sram_channel {[box_x2 u_data.u_way0.u_ram] 0 [box_x1 u_data.u_way1.u_ram] [box_y2 u_data.u_way0.u_ram]}
+  between_srams {[box_x1 u_data.u_way2.u_ram] [box_y2 u_data.u_way2.u_ram] [box_x2 u_data.u_way3.u_ram] [box_y1 u_data.u_way0.u_ram]}
+}
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

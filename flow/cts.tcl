@@ -1,0 +1,198 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/ports.tcl
+
+# the top was placed with its partitions' placement-stage abstracts, which must match the
+# abstracts of their finished layouts
+proc abstract_text {path} {
+  set file [open $path]
+  set text [regsub -all -line {^# generated-by.*$} [read $file] {}]
+  close $file
+  return $text
+}
+foreach placed $::env(PLACED_LEFS) final $::env(FINAL_LEFS) {
+  if {[abstract_text $placed] ne [abstract_text $final]} {
+    error "cts: $final differs from $placed, with which the top was placed"
+  }
+}
+
+read_block_views
+read_stage place
+read_constraints
+set_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $stage_dir
+file delete $stage_dir/timing.txt
+
+# nets at the partitions
+# The top is placed before its partitions have timing views, so the nets that meet partition
+# pins are repaired here, with ideal clocks and ahead of the tree, which is then built on
+# the legal result. Repair after the tree would push new cells into the channels and have
+# the legalizer move registers far from their leaves.
+if {[llength $::env(PARTITION_VIEWS)] > 0} {
+  estimate_parasitics -placement
+  report_stage "placed, with the partitions' views"
+  repair_design -max_wire_length $max_wire_length
+  detailed_placement
+  repair_timing -setup -setup_margin $cts_setup_margin
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  report_stage "repaired before the tree"
+}
+
+# srams leave the tree build
+# The tree builder would give the SRAM clock pins a macro tree of their own, clocked well
+# ahead of the registers, so they are taken off the clock net here and hung on the
+# register tree once it stands.
+set held_srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend held_srams [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# clock tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -no_gate_clones
+
+# each sram clock pin gets a buffer of its own beside it, fed by the net above the nearest
+# ungated leaf and then from higher in the tree until the sram is clocked the lead ahead of
+# the registers' mean: its inputs need 50 ps of hold, and its read and write paths have slack
+proc leaf_nets {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set sram_count 0
+set sram_buffers {}
+foreach held $held_srams {
+  lassign $held pin root_net
+  lassign [iterm_center $pin] pin_x pin_y
+  set best ""
+  set best_distance 1e9
+  foreach leaf [leaf_nets $root_net] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [iterm_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [$root_net getName] for [[$pin getInst] getName]"
+  }
+  set feed [[[$best getInst] findITerm A] getNet]
+  $pin connect $feed
+  set buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [[$pin getInst] getName]/clk] \
+    -location [list [expr {$pin_x - 2.0}] $pin_y] \
+    -buffer_name clkbuf_sram_$sram_count -net_name clknet_sram_$sram_count]
+  lappend sram_buffers [list $pin [[ord::get_db_block] findInst [get_full_name $buffer]]]
+  incr sram_count
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+set clock_name [get_name [lindex [all_clocks] 0]]
+set register_mean [insertion_delay $clock_name [lindex $corners 0]]
+foreach entry $sram_buffers {
+  lassign $entry pin buffer
+  set sram_pin [get_pins [[$pin getInst] getName]/clk]
+  for {set step 0} {$step < 4} {incr step} {
+    set lead [expr {$register_mean - [clock_arrival $sram_pin [lindex $corners 0] $clock_name]}]
+    set input [$buffer findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$lead >= $sram_clock_lead || $driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+  }
+  puts "cts: [[$pin getInst] getName]/clk from [[$input getNet] getName], [format %.1f $lead] ps ahead of the registers"
+}
+
+# timing with the tree
+report_clocks "clock tree"
+report_stage "clock tree"
+set insertion [insertion_delay $clock_name [lindex $corners 0]]
+if {abs($insertion - $clock_insertion_delay) > $clock_insertion_tolerance} {
+  error "cts: insertion delay [format %.1f $insertion] ps, stated $clock_insertion_delay ps"
+}
+
+# ports: their buffers back, and hold delay on the inputs
+buffer_bare_ports
+add_port_hold_cells
+hold_port_nets
+
+# repair at both corners
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage "repaired"
+report_clocks "repaired"
+check_spare_clocks
+
+report_figures
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/endpoints.txt
+report_checks -path_delay max -fields {capacitance slew fanout} > $stage_dir/worst_path.txt
+report_checks -path_delay min -fields {capacitance slew fanout} > $stage_dir/worst_hold_path.txt
+save_stage

@@ -1,0 +1,145 @@
+# a cell for a port stands just inside the core beside its pin, or the tool places it by the loads
+proc port_place {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set core [$block getCoreArea]
+  set inset [expr {2 * $dbu}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc port_net {port} {
+  return [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+}
+
+# A port that meets a partition's pin alone needs no buffer, since the partition buffers its
+# own ports, and there is no room for one between a partition and the die edge.
+proc port_is_bare {port} {
+  foreach iterm [[port_net $port] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_meets_cells {port} {
+  foreach iterm [[port_net $port] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Timing repair can rebuild the logic behind a port onto the port's own net, which leaves the
+# port without its buffer, so such a port gets a buffer again. An input's buffer takes over
+# every load, and an output's buffer drives the port alone.
+proc buffer_bare_ports {} {
+  global port_buffer_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set count 0
+  foreach port [all_inputs -no_clocks] {
+    if {[port_is_bare $port]} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[port_net $port] getName]] \
+        -location [port_place $port] -buffer_name port_buffer -net_name port_buffer
+      incr count
+    }
+  }
+  foreach port [all_outputs] {
+    if {[port_is_bare $port]} {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      set buffer [odb::dbInst_create $block $master port_buffer_out_$count]
+      set output [odb::dbNet_create $block port_buffer_out_net_$count]
+      [$buffer findITerm A] connect $net
+      $bterm disconnect
+      $bterm connect $output
+      [$buffer findITerm Y] connect $output
+      lassign [port_place $port] x y
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "ports: $count ports buffered again"
+}
+
+# Every input has a least delay of 0 at the registers' mean clock arrival, and the early and
+# late derates of the tree alone then take some 30 ps at the slow corner, so most inputs miss
+# hold. A delay cell goes on the port ahead of its fanout, where one cell serves every load.
+proc port_hold_slack {port} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set path [find_timing_paths -from $port -path_delay min -corner $corner]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc port_setup_slack {port} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set path [find_timing_paths -from $port -path_delay max -corner $corner]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc port_hold_margin {port} {
+  global hold_margin port_hold_margins
+  if {[info exists port_hold_margins]} {
+    foreach {pattern margin} $port_hold_margins {
+      if {[string match $pattern [get_full_name $port]]} {
+        return $margin
+      }
+    }
+  }
+  return $hold_margin
+}
+
+proc add_port_hold_cells {} {
+  global hold_cells port_hold_cell port_hold_setup_reserve
+  unset_dont_use $hold_cells
+  for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach port [all_inputs -no_clocks] {
+      # inputs into clock gate enables, which are clocked early, have no setup to spare
+      if {[port_meets_cells $port] && [port_hold_slack $port] < [port_hold_margin $port]
+          && [port_setup_slack $port] > $port_hold_setup_reserve} {
+        set cell [insert_buffer -buffer_cell $port_hold_cell -net [get_nets [[port_net $port] getName]] \
+          -location [port_place $port] -buffer_name port_hold -net_name port_hold]
+        # setup repair would size a delay cell up into a fast buffer
+        set_dont_touch $cell
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    puts "ports: hold round $round, $added delay cells"
+    if {$added == 0} {
+      break
+    }
+  }
+  set_dont_use $hold_cells
+}
+
+# the port nets are kept from later repair, so that every port keeps its buffer
+proc hold_port_nets {} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[port_is_bare $port]} {
+      error "ports: [get_full_name $port] meets logic with no buffer between"
+    }
+    [port_net $port] setDoNotTouch 1
+  }
+}
