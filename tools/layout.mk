@@ -1,3 +1,5 @@
-# floorplan, power grid and placement run in laypnr, which takes OpenROAD's Tcl
+# floorplan, power grid, placement, clock tree, routing and views run in laypnr, which takes
+# OpenROAD's Tcl; the top's routing runs on twice the threads
 LAYOUT_THREADS ?= 4
 LAYOUT_TOOL = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
+LAYOUT_TOOL_WIDE = laypnr -no_splash -threads 8 -exit
