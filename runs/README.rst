@@ -101,7 +101,7 @@ before the clock tree and routing, and are left blank.
      - unchanged
      - `a1_trial_eco.rst`_
    * - clock tree to GDS
-     - d25c982 and the new stages
+     - 6c8e8de
      - tex_bank
      - GDS, views, sign-off timing and layout
      - +59.7 (sign-off)
@@ -112,7 +112,7 @@ before the clock tree and routing, and are left blank.
      - 2,824.0 (16,237 cells)
      - `layout_partitions.rst`_
    * - clock tree to GDS
-     - d25c982 and the new stages
+     - 6c8e8de
      - tex_coalescer
      - GDS, views, sign-off timing and layout
      - +33.4 (sign-off)
@@ -123,7 +123,7 @@ before the clock tree and routing, and are left blank.
      - 3,743.5 (26,383 cells)
      - `layout_partitions.rst`_
    * - clock tree and global route
-     - d25c982 and the new stages
+     - 6c8e8de
      - tex_cache
      - global route, stopped on overflow
      - +6.1 (tree, estimate)

@@ -1,0 +1,16 @@
+name,figure,value
+tex_bank,bench_hit_latency_cycles,11
+tex_bank,bench_peak_quads_per_kcycle,1000
+tex_bank,cell_area_um2,2824.04
+tex_bank,core_area_um2,16489.4
+tex_bank,die_area_um2,17052.8
+tex_bank,excepted_endpoints,1458
+tex_bank,exceptions,2
+tex_bank,hold_slack_ns,0.009146
+tex_bank,max_delays_ns,10.76
+tex_bank,period_ns,1
+tex_bank,power_mw,39.9654
+tex_bank,setup_slack_ns,0.059732
+tex_bank,synth_cells,12042
+tex_bank,timed_endpoints,19752
+tex_bank,wire_length_um,191756
