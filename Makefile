@@ -38,3 +38,11 @@ images: place
 	$(call draw,tex_coalescer,doc/images/tex_coalescer_placed.png,1600)
 	$(call draw,tex_cache,doc/images/tex_cache_placed.png,1600)
 	$(call draw,tex_cache,doc/images/tex_cache_small.png,480)
+
+# every level from the sources to GDS, then the whole sign-off of each level, one at a time,
+# and the project's own checks on the final views
+SIGNOFF_CORES ?= 8
+signoff: layout
+	for level in tex_bank tex_coalescer tex_cache; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || exit 1; done
+	$(MAKE) check-own OWN_STAGE=final

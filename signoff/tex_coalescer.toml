@@ -32,3 +32,8 @@ input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["status_clear"]
+reason = "reserved for the A1 stepping, whose sticky replay-full flag is cleared by it; A0 reads it into nothing"
