@@ -14,3 +14,17 @@ tex_bank,setup_slack_ns,0.059732
 tex_bank,synth_cells,12042
 tex_bank,timed_endpoints,19752
 tex_bank,wire_length_um,191756
+tex_coalescer,bench_hit_latency_cycles,11
+tex_coalescer,bench_peak_quads_per_kcycle,1000
+tex_coalescer,cell_area_um2,3743.46
+tex_coalescer,core_area_um2,7264.47
+tex_coalescer,die_area_um2,7745.26
+tex_coalescer,excepted_endpoints,0
+tex_coalescer,exceptions,1
+tex_coalescer,hold_slack_ns,0.006273
+tex_coalescer,period_ns,1
+tex_coalescer,power_mw,7.14644
+tex_coalescer,setup_slack_ns,0.03341
+tex_coalescer,synth_cells,20484
+tex_coalescer,timed_endpoints,14614
+tex_coalescer,wire_length_um,200576
