@@ -14,6 +14,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
+include scripts/flat_timing.mk
 
 clean:
 	rm -rf $(BUILD)/*

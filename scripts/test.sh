@@ -55,6 +55,7 @@ step floorplan-check make check-floorplan
 step floorplan-check-bad make check-floorplan-bad
 step spares-tex_bank make check-spares-tex_bank
 step spares-check-bad make check-spares-bad
+step flat-timing-check-bad make check-flat-timing-bad
 
 for level in tex_bank tex_coalescer tex_cache; do
   eval "wait \$pid_$level"
