@@ -134,3 +134,10 @@ the second build ``bench-replay16`` is the same testbench with ``REPLAY_ENTRIES`
        synchronized view of the core reset. If that view showed a reset at any time from the
        request to the end of the hold, the packet returns data 0 with ack 1.
      - ``reset_core`` (a core reset in each ring cycle of a ring-to-core transfer)
+
+Findings 5 and 13 are held by the floorplan check on every placed top. Their route-level
+run is the top's first global route (``runs/layout_top_global_route.rst``), which left
+13,596 gcell edges over capacity. The south strip carried a third of its horizontal tracks
+and the 12 um west channel 94% of its M3 tracks, while ``u_bank3``'s relays were placed at
+the north end of the junction and sent their buses through the channel between ``u_bank1``
+and ``u_bank2``. Both findings therefore stay open at route level until the top routes.
