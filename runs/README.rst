@@ -134,8 +134,21 @@ before the clock tree and routing, and are left blank.
      - 9,183.9 (65,684 cells)
      - `layout_top_global_route.rst`_
 
+   * - top placement fixes, four runs
+     - dff7b6b (scratch copy of the flow)
+     - tex_cache
+     - global route, stopped on overflow
+     - -657.6 (best, global route)
+     -
+     - -127.3 (best, SS)
+     - 14,005 gcell edges (best)
+     -
+     - 62,634 cells (best run)
+     - `layout_top_placement_fix.rst`_
+
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
 .. _a1_trial_eco.rst: a1_trial_eco.rst
 .. _layout_partitions.rst: layout_partitions.rst
 .. _layout_top_global_route.rst: layout_top_global_route.rst
+.. _layout_top_placement_fix.rst: layout_top_placement_fix.rst
