@@ -1,6 +1,9 @@
 # each chain takes a band of one clock's flops and runs through it in an even number of
 # strips, so that it starts and ends on the west side of its band
 set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_enable [$block findNet scan_en]
 
 set domains {}
 foreach inst [$block getInsts] {
@@ -64,16 +67,31 @@ foreach {clock chains} $scan_chains {
       }
     }
 
-    # the scan output port leaves its tie cell for the last flop, and the port buffer added
-    # later keeps the functional loads of that flop apart from the port
-    set scan_out [$block findNet scan_out\[$chain\]]
-    foreach iterm [$scan_out getITerms] {
-      if {[$iterm isOutputSignal]} {
-        odb::dbInst_destroy [$iterm getInst]
+    # scan output gate
+    # The last flop of a chain may hold no reset, so the port takes it through an AND with the
+    # scan enable. The output then stays low outside shift, as in the RTL, and is never unknown
+    # after reset. The ports leave the tie net that they share, and its tie cell goes with the last.
+    set port [$block findBTerm scan_out\[$chain\]]
+    set tie_net [$port getNet]
+    $port disconnect
+    set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$tie_net getBTerms]] == 0 && [llength $loads] == 0} {
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
       }
+      odb::dbNet_destroy $tie_net
     }
-    [$block findBTerm scan_out\[$chain\]] connect $previous
-    odb::dbNet_destroy $scan_out
+    set last [lindex $order end]
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
+    $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    set output [odb::dbNet_create $block scan_out_gate_${chain}_y]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $output
+    $port connect $output
     puts "scan stitch: chain $chain on $clock, [llength $order] flops"
   }
 }

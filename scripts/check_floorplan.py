@@ -659,6 +659,16 @@ def main():
                 if ("PIN", end) in terminals:
                     closed = True
                     break
+                # the port may take the chain through an AND with the scan enable
+                for gate, pin in terminals:
+                    if gate == "PIN" or pin != "A" or not netlist.master(gate).startswith("AND2"):
+                        continue
+                    enable, _ = netlist.trace_back(gate, "B", ("A",))
+                    output = netlist.net_of.get((gate, "Y"))
+                    if enable == "scan_en" and output is not None and ("PIN", end) in downstream(netlist, output):
+                        closed = True
+                if closed:
+                    break
                 loads = [inst for inst, pin in terminals if pin == "SI" and inst in scan_flops]
                 if len(loads) > 1:
                     problems.append(f"chain {index} forks at net {net}")
