@@ -171,3 +171,16 @@ proc count_violations {file} {
   close $channel
   return $count
 }
+
+# tracks over capacity in a global route congestion report
+proc overflow_tracks {file} {
+  set tracks 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> over]} {
+      incr tracks $over
+    }
+  }
+  close $channel
+  return $tracks
+}

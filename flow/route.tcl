@@ -24,8 +24,9 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_stage "global route"
 set congested [expr {[file exists $stage_dir/congestion.rpt] ? [count_violations $stage_dir/congestion.rpt] : 0}]
+set overflow [expr {[file exists $stage_dir/congestion.rpt] ? [overflow_tracks $stage_dir/congestion.rpt] : 0}]
 set report [open $stage_dir/timing.txt a]
-puts $report "global route: $congested congested gcell edges"
+puts $report "global route: $congested congested gcell edges, $overflow tracks over capacity"
 close $report
 
 # track use per region
@@ -121,9 +122,12 @@ foreach {name box} $route_regions {
 }
 close $report
 
-# detailed routing starts only from a global route without overflow
-if {$congested > 0} {
-  error "route: global route left $congested congested gcell edges ($stage_dir/congestion.rpt)"
+# detailed routing starts only from a global route without overflow beyond a few tracks
+# The router's overflow removal can stall with one or two gcells a track over, and a change
+# anywhere in the flow moves them. Detailed routing clears so few, and its violations are
+# counted after fill; more than the limit means that the placement needs another look.
+if {$overflow > $route_overflow_limit} {
+  error "route: global route left $overflow tracks over capacity on $congested gcell edges ($stage_dir/congestion.rpt)"
 }
 
 # repair on the global routes

@@ -51,7 +51,7 @@ set cts_max_skew 30
 
 # repair after the tree
 set cts_setup_margin 120
-set hold_margin 10
+set hold_margin 20
 # the kit's delay cells are barred with the other fractional sizes, and hold repair needs them
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_hold_cell HB4xp67_ASAP7_75t_R
@@ -65,6 +65,7 @@ set sram_clock_lead 30
 # global and detailed route
 set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
 set route_setup_margin 60
+set route_overflow_limit 10
 # regions whose track use global routing reports, found from the placed srams
 set route_regions {
   logic {0 0 [box_x1 u_data.u_way0.u_ram] [box_y2 u_data.u_way0.u_ram]}

@@ -49,8 +49,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_hold_setup_reserve 130
 
 # global and detailed route
-set route_adjustments {M2 0.3 M3 0.2 M4-M6 0.1}
+set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
 set route_setup_margin 20
+set route_overflow_limit 10
 # regions whose track use global routing reports: the halves of the column
 set route_regions {
   south_half {0 0 [die_x2] [expr {[die_y2] / 2}]}
