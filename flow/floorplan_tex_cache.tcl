@@ -27,7 +27,7 @@ set coalescer_height [expr {[$coalescer_master getHeight] / double($dbu)}]
 
 # floorplan table
 set column_east [expr {$coalescer_inset + $coalescer_width}]
-set bank_x [expr {$column_east + $west_channel}]
+set bank_x [expr {$column_east + $west_channel + $west_region}]
 set bank2_y $south_strip
 set bank1_y [expr {$bank2_y + $bank_height + $lower_bank_channel}]
 set bank0_y [expr {$bank1_y + $bank_height + $upper_bank_channel}]
@@ -37,7 +37,7 @@ set ring_x [expr {$bank3_x + $bank_width}]
 set coalescer_y [expr {$texel_span + $coalescer_gap}]
 
 # smallest square box for this table
-set least_side [expr {max(2.0 * ($bank_x + $bank_width), \
+set least_side [expr {max(2.0 * ($bank_x + $bank_width + $east_channel), \
   $ring_x + $least_ring_region, \
   $bank0_y + $bank_height + $least_l2_region, \
   ($bank_height + 6.0) / 0.3)}]
@@ -89,9 +89,41 @@ set bank0_top [place_partition [dict get $partitions u_bank0] $bank_x [expr {$ba
 place_partition [dict get $partitions u_bank3] $bank3_x 0 R0 up
 place_partition [dict get $partitions u_coalescer] $coalescer_inset $coalescer_y R0 up
 
+# the channels between the stacked banks carry buses only
+# Cells placed there (buffers cut from buses that pass over the banks, and logic drawn to the
+# banks' pins) took the tracks that the buses need at the channels' west mouths.
+set bus_channels {}
+foreach {lower upper} {u_bank2 u_bank1 u_bank1 u_bank0} {
+  set low [[dict get $partitions $lower] getBBox]
+  set high [[dict get $partitions $upper] getBBox]
+  set channel [list [$low xMin] [$low yMax] [expr {[$low xMax] + round($block_halo * $dbu)}] [$high yMin]]
+  lappend bus_channels $channel
+  create_blockage -region [lmap value $channel {expr {$value / double($dbu)}}]
+}
+
+# the mouth of the west region above the crossbar region carries the buses from the north
+create_blockage -region [list $column_east [expr {$coalescer_y - $block_halo}] $bank_x [expr {$coalescer_y + $bus_mouth_height}]]
+lappend bus_channels [list [expr {round($column_east * $dbu)}] [expr {round(($coalescer_y - $block_halo) * $dbu)}] \
+  [expr {round($bank_x * $dbu)}] [expr {round(($coalescer_y + $bus_mouth_height) * $dbu)}]]
+
 # row pieces under 14 um beside a partition would get no tap
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width 14
+
+# taps of the rows that cross a bus channel, where no cell can stand
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach channel $bus_channels {
+    lassign $channel x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
 
 # top regions
 # The regions record the floorplan table's top areas and hold no cells: repair buffers join
@@ -105,6 +137,10 @@ proc add_region {name box} {
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
+set coalescer_box [[dict get $partitions u_coalescer] getBBox]
+set bank1_box [[dict get $partitions u_bank1] getBBox]
+add_region west [list [expr {[$coalescer_box xMax] / double($dbu)}] [expr {[$coalescer_box yMin] / double($dbu)}] \
+  [expr {[$bank1_box xMin] / double($dbu)}] [expr {[$coalescer_box yMax] / double($dbu)}]]
 add_region junction [list $junction_x 0 $bank3_x $notch_y]
 add_region ring [list $ring_x 0 $side $notch_y]
 add_region l2 [list 0 $bank0_top $notch_x $side]

@@ -1,5 +1,5 @@
 # outline
-set die_side 410.0
+set die_side 442.0
 # bank 3 stands flush on the south edge, so the core fills the die
 set core_margin 0.0
 set block_halo 1.08
@@ -7,16 +7,22 @@ set block_halo 1.08
 # regions and channels of the floorplan table
 set coalescer_inset 3.0
 set west_channel 12.0
-set south_strip 16.0
+# the west region beside the coalescer carries the buses from the north into the crossbar
+# region, and its south end holds no cells
+set west_region 16.5
+set bus_mouth_height 30.0
+set south_strip 36.0
 set lower_bank_channel 12.0
 set upper_bank_channel 6.0
+# the bank column ends at the notch, so the junction is reached through the south strip alone
+set east_channel 0.0
 # rows of the junction keep 14 um between the partition keep-outs, or they get no taps
-set junction_width 17.0
+set junction_width 24.0
 set texel_span 165.0
-set coalescer_gap 5.0
+set coalescer_gap 28.0
 set least_l2_region 26.0
 set least_ring_region 33.0
-set least_response_opening 30.0
+set least_response_opening 27.0
 
 # pins and layers
 set pin_layers_vertical_edges {M4 M6}
@@ -32,8 +38,8 @@ set spare_margin 0.15
 set spare_reach 25.0
 
 # placement
-# the crossbar closes only when it is kept compact against the texel pins
-set place_density 0.75
+# at 0.75 the crossbar region packed its own wiring into the gcells where the buses enter it
+set place_density 0.60
 set setup_margin 0
 # the fill and response buses cross the die, so long wires get repeaters before timing repair
 set max_wire_length 150
@@ -41,9 +47,10 @@ set max_wire_length 150
 # clock tree
 # The top's tree reaches each partition's clock pin earlier than the top's own registers by
 # the insertion delay in that partition's timing view, which the tree builder reads. Its own
-# insertion delay comes from registers some 560 um from the clock pin.
-set clock_insertion_delay 600
-set clock_insertion_tolerance 50
+# insertion delay comes from registers some 600 um from the clock pin, and it came out
+# between 586 and 682 ps over the floorplan runs of the 442 um outline.
+set clock_insertion_delay 640
+set clock_insertion_tolerance 60
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -62,14 +69,16 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_hold_setup_reserve 130
 
 # global and detailed route
-set route_adjustments {M2 0.3 M3 0.2 M4-M7 0.1}
+set route_adjustments {M2 0.3 M3 0.15 M4-M7 0.1}
 set route_setup_margin 0
+set route_overflow_limit 10
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
   crossbar {0 0 [box_x1 u_bank2] [box_y1 u_coalescer]}
   west_channel {[box_x2 u_coalescer] [box_y1 u_coalescer] [box_x1 u_bank1] [box_y2 u_coalescer]}
   south_strip {[box_x1 u_bank2] 0 [box_x2 u_bank2] [box_y1 u_bank2]}
   junction {[box_x2 u_bank2] 0 [box_x1 u_bank3] [box_y2 u_bank3]}
+  over_coalescer {[box_x1 u_coalescer] [box_y1 u_coalescer] [box_x2 u_coalescer] [box_y2 u_coalescer]}
   bank1_bank2_channel {[box_x1 u_bank1] [box_y2 u_bank2] [box_x2 u_bank1] [box_y1 u_bank1]}
   bank0_bank1_channel {[box_x1 u_bank0] [box_y2 u_bank1] [box_x2 u_bank0] [box_y1 u_bank0]}
   l2 {0 [box_y2 u_bank0] [box_x2 u_bank0] [die_y2]}
