@@ -54,9 +54,15 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# the partitions are hardened blocks; their views come from their own runs
+# the partitions are hardened blocks, read by the views of their own finished layouts
 [[macro]]
 name = "tex_bank"
+lef = "build/tex_bank/final/tex_bank.lef"
+gds = "build/tex_bank/final/tex_bank.gds"
+lib = { slow = "build/tex_bank/views/tex_bank_slow.lib", typical = "build/tex_bank/views/tex_bank_typical.lib", fast = "build/tex_bank/views/tex_bank_fast.lib" }
 
 [[macro]]
 name = "tex_coalescer"
+lef = "build/tex_coalescer/final/tex_coalescer.lef"
+gds = "build/tex_coalescer/final/tex_coalescer.gds"
+lib = { slow = "build/tex_coalescer/views/tex_coalescer_slow.lib", typical = "build/tex_coalescer/views/tex_coalescer_typical.lib", fast = "build/tex_coalescer/views/tex_coalescer_fast.lib" }
