@@ -10,6 +10,7 @@ import gate_netlist
 
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+OUTPUT_GATE = re.compile(r"AND2x\d+_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
 SYNCHRONIZER_STAGE = re.compile(r"(^|\.)stage[12]_q(\[\d+\])?(\$|$)")
@@ -68,6 +69,9 @@ class Level:
                     pending.append((instance.pins["Y"][0], parity))
                 elif pin == "A" and INVERTER.match(master):
                     pending.append((instance.pins["Y"][0], parity ^ 1))
+                elif pin == "A" and OUTPUT_GATE.match(master):
+                    # the scan output gate, whose other input is the scan enable that the bench holds high
+                    pending.append((instance.pins["Y"][0], parity))
                 elif pin == "SI" and SCAN_FLOP.match(master):
                     ends.append((("flop", instance), parity))
         return ends
