@@ -27,17 +27,17 @@ stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && (cmp -s $(1).
 test:
 	bash scripts/test.sh
 
-# pictures of the placed levels for the documents, and a small one of the top for the README
-block_views = $(BUILD)/tex_bank/abstract/tex_bank.lef $(BUILD)/tex_coalescer/abstract/tex_coalescer.lef
-draw = QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=$(3) DEF=$(BUILD)/$(1)/place/$(1).def IMAGE=$(2) \
+# pictures of the finished levels for the documents, and a small one of the top for the README
+block_views = $(BUILD)/tex_bank/final/tex_bank.lef $(BUILD)/tex_coalescer/final/tex_coalescer.lef
+draw = QT_QPA_PLATFORM=offscreen IMAGE_ROUTES=1 IMAGE_PIXELS=$(3) DEF=$(BUILD)/$(1)/final/$(1).def IMAGE=$(2) \
 	BLOCK_LEFS="$(if $(filter tex_cache,$(1)),$(block_views))" $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/images/$(notdir $(2)).log 2>&1
 
 .PHONY: images
-images: place
+images: layout
 	mkdir -p doc/images $(BUILD)/images
-	$(call draw,tex_bank,doc/images/tex_bank_placed.png,1600)
-	$(call draw,tex_coalescer,doc/images/tex_coalescer_placed.png,1600)
-	$(call draw,tex_cache,doc/images/tex_cache_placed.png,1600)
+	$(call draw,tex_bank,doc/images/tex_bank_routed.png,1600)
+	$(call draw,tex_coalescer,doc/images/tex_coalescer_routed.png,1600)
+	$(call draw,tex_cache,doc/images/tex_cache_routed.png,1600)
 	$(call draw,tex_cache,doc/images/tex_cache_small.png,480)
 
 # every level from the sources to GDS, then the whole sign-off of each level, one at a time,

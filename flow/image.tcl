@@ -11,7 +11,8 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# cells and macros over the supply straps, without signal wires, at most 1600 pixels a side
+# cells and macros, with the signal wires of a routed layout, at most 1600 pixels a side
+set routes [expr {[info exists ::env(IMAGE_ROUTES)] && $::env(IMAGE_ROUTES)}]
 set pixels 1600
 if {[info exists ::env(IMAGE_PIXELS)]} {
   set pixels $::env(IMAGE_PIXELS)
@@ -20,7 +21,8 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set side [expr {max([$die dx], [$die dy]) / double($dbu)}]
 save_image -resolution [expr {$side / double($pixels)}] \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal [expr {$routes ? "true" : "false"}]] \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Clock false} \
