@@ -59,6 +59,10 @@ proc buffer_bare_ports {} {
       set output [odb::dbNet_create $block port_buffer_out_net_$count]
       [$buffer findITerm A] connect $net
       $bterm disconnect
+      # a net left inside with the port's name would read as the port in the DEF
+      if {[$net getName] eq [$bterm getName]} {
+        $net rename port_buffer_in_net_$count
+      }
       $bterm connect $output
       [$buffer findITerm Y] connect $output
       lassign [port_place $port] x y

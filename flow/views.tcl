@@ -2,9 +2,11 @@ source [file dirname [info script]]/common.tcl
 
 read_stage final
 
-# the constraints without their input drivers
+# the constraints without their input drivers and mode settings
 # A timing view counts the driving cell of the clock port into every arc, which the top would
-# then count twice, so each view is written from a copy of the constraints without it.
+# then count twice, so each view is written from a copy of the constraints without it. The
+# view serves both modes of the top, so scan_en and scan_mode are left free in it, and the
+# scan outputs, which are gated by scan_en, keep their arcs.
 set corner [lindex $corners 0]
 set copy_dir $stage_dir/constraints_$corner
 file mkdir $copy_dir
@@ -12,7 +14,8 @@ foreach sdc [glob [file dirname $::env(SDC)]/$level*.sdc] {
   set source [open $sdc]
   set target [open $copy_dir/[file tail $sdc] w]
   while {[gets $source line] >= 0} {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
+    set command [string trim $line]
+    if {![string match "set_driving_cell *" $command] && ![string match "set_case_analysis *" $command]} {
       puts $target $line
     }
   }
