@@ -257,11 +257,13 @@ own along a channel or a top region.
 All four banks are one master with its signal pins on its west edge. ``u_bank1``,
 ``u_bank2`` and ``u_bank3`` are placed R0 with their response pins at the south-west corner.
 ``u_bank0`` is placed MX, which puts its response pins at the north end of its west edge,
-facing the open area above ``u_coalescer``. Partition pins are on M4 and M6 on east and west
-edges and on M5 on north and south edges, at least four track pitches apart.
+facing the open area above ``u_coalescer``. The coalescer's pins are on M4 and M6 on its
+east and west edges and on M5 on its north and south edges. The bank's pins are on M4 alone,
+because no mirror maps the M4 and the M6 tracks onto themselves at once and ``u_bank0`` is
+mirrored.
 
-The table gives the regions at the first estimate of S = 406 um (see Outline side). All
-coordinates are estimates until the synthesized areas replace them.
+The table gives the regions of the frozen outline, S = 442 um (see Outline side), as the
+floorplan script places them from the partitions' finished abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -271,49 +273,55 @@ coordinates are estimates until the synthesized areas replace them.
      - Place (um)
      - Content
    * - crossbar region
-     - x 0-42, y 0-165
+     - x 0-74.0, y 0-193.2
      - crossbar, assembly window, texel register, record FIFO, delay registers for
        ``u_bank1`` and ``u_bank2``, against the texel pins
    * - ``u_coalescer``
-     - x 3-42, y 170-310
+     - x 3.0-45.5, y 193.2-375.4
      - against the request pins, 3 um in from the edge so that the pins can be routed to it
+   * - west region
+     - x 45.5-74.0, y 193.2-375.4
+     - the 12 um channel beside ``u_coalescer`` and 16.5 um of top logic (L2 arbiter, request
+       delay registers, ``u_bank0``'s response delay); its south 30 um hold no cells
    * - open area
-     - x 3-42, y 310-364
+     - x 0-74.0, y 375.4-402.3
      - delay registers for ``u_bank0``, where its response bus turns south
    * - L2 region
-     - x 0-203, y 364-406
+     - x 0-221.0, y 402.3-442
      - L2 arbiter, credit counter, fill register, against the L2 pins
-   * - west channel
-     - x 42-54, y 16-364
-     - fill bus, L2 request buses, issue buses of ``u_bank2`` and ``u_bank3``, bank control
    * - south strip
-     - x 42-203, y 0-16
+     - x 74.0-220.9, y 0-36
      - ``u_bank3`` buses, under ``u_bank2``
    * - ``u_bank2``
-     - x 54-203, y 16-126
+     - x 74.0-220.9, y 36.0-152.1
      - R0
    * - ``u_bank1``
-     - x 54-203, y 138-248
+     - x 74.0-220.9, y 164.1-280.2
      - R0
    * - ``u_bank0``
-     - x 54-203, y 254-364
+     - x 74.0-220.9, y 286.2-402.3
      - MX
    * - junction
-     - x 203-217, y 0-121.8
+     - x 220.9-244.9, y 0-132.6
      - ``u_bank3`` relay registers, register block with the core side of the ring crossing,
        core reset distribution register
    * - ``u_bank3``
-     - x 217-366, y 0-110
+     - x 244.9-391.8, y 0-116.1
      - R0, flush on the south edge
    * - band
-     - x 217-366, y 110-121.8
+     - x 244.9-391.8, y 116.1-132.6
      - register access between the junction and the ring node
    * - ring region
-     - x 366-406, y 0-121.8
+     - x 391.8-442, y 0-132.6
      - ring node, against the ring pins
    * - notch
-     - x 203-406, y 121.8-406
+     - x 221-442, y 132.6-442
      - outside the outline
+
+The two channels between the stacked banks hold no cells, and their rows carry no taps.
+They are for buses alone, because buffers and logic placed there took the tracks at their
+west mouths. The bank column ends at the notch, so the junction is reached only through the
+south strip.
 
 Bus routes
 ~~~~~~~~~~
@@ -321,12 +329,13 @@ Bus routes
 * ``u_bank2`` sends its response straight west from its south-west corner into the crossbar
   region, and ``u_bank1`` from its own south-west corner into the north end of that region.
 * ``u_bank0`` sends its response west into the open area, where it is registered, and then
-  south over ``u_coalescer`` on M7 into the crossbar region.
+  south through the west region into the crossbar region. M7 over ``u_coalescer`` is the
+  reserve for this bus, and the routed top used almost none of it.
 * Everything to and from ``u_bank3`` runs through the south strip and the junction: request
   55 wires, response 277, fill 260, L2 request 38 and control 20. The junction registers
   each of these buses once.
-* The fill bus comes down the west channel from the L2 region to every bank and on to the
-  south strip. The L2 request buses of the four banks go up the same channel.
+* The fill bus comes down the west region from the L2 region to every bank and on to the
+  south strip. The L2 request buses of the four banks go up the same region.
 * The issue buses of ``u_bank2`` and ``u_bank3`` leave ``u_coalescer`` at its south end and
   run down the west channel.
 * The issue pins for ``u_bank0`` and ``u_bank1`` sit on the coalescer's east edge at the
@@ -337,11 +346,12 @@ Clocking
 
 ``core_clk`` has one tree in each partition, built to a target insertion delay of 300 ps at
 the slow corner, and a tree in the top. The top's tree starts at the ``core_clk`` pin on the
-south edge below the west channel. It reaches each partition's clock pin earlier than the
+south edge below the west region. It reaches each partition's clock pin earlier than the
 top's own registers by that partition's insertion delay, as given by the partition's timing
 view, so that registers on both sides of every partition port are clocked together. With
-the farthest top registers in the L2 region some 560 um from the pin, the top's insertion
-is estimated at 600 ps. Registers on the block's ports are held within the sign-off skew bar
+the farthest top registers in the L2 region some 600 um from the pin, the top's insertion
+is stated as 620 ps with 70 ps either way, the spread that the floorplan runs of the 442 um
+outline gave (556 to 682 ps). Registers on the block's ports are held within the sign-off skew bar
 of their mean arrival. The SRAM clock pins are part of their bank's register tree, not of a
 separate macro tree.
 
@@ -725,7 +735,9 @@ The M7 column over ``u_coalescer`` shares its tracks with the top's M7 supply st
 must therefore take less than half of them there. With ``u_bank0`` placed R0 and a 6 um
 west channel, the cut at ``u_bank0``'s south end would carry the fill bus, ``u_bank0``'s
 response, three L2 request buses and bank control, about 670 wires against 385 tracks.
-The two plain channels between banks carry no bus and stay as routing reserve.
+The two plain channels between banks carry no bus and stay as routing reserve. The counts
+are those of the first estimate (16 um strip, 12 um west channel). The track use of the
+routed top, region by region, is in the top's floorplan record in ``runs/``.
 
 Outline side
 ~~~~~~~~~~~~
@@ -744,17 +756,26 @@ by the request pins. S is the smallest side that satisfies all four bounds:
 
 .. math::
 
-   S \ge 2\,(w_{col} + c_{west} + w_{bank})
+   S \ge 2\,(w_{col} + c_{west} + w_{west} + w_{bank})
 
-   S \ge w_{col} + c_{west} + 2\,w_{bank} + w_{junction} + w_{ring}
+   S \ge w_{col} + c_{west} + w_{west} + 2\,w_{bank} + w_{junction} + w_{ring}
 
    S \ge h_{strip} + 3\,h_{bank} + c_{21} + c_{10} + h_{L2}
 
    S \ge (h_{bank} + 6\ \mu m)/0.3
 
-The first is the west leg, which must hold the west column, the west channel and a bank
-left of the notch. The second is the south leg, the third the west leg's stack, and the
-fourth keeps ``u_bank3`` under the notch with a 6 um band above it.
+The first is the west leg, which must hold the west column, the west channel, the west
+region and a bank left of the notch. The second is the south leg, the third the west leg's
+stack, and the fourth keeps ``u_bank3`` under the notch with a 6 um band above it.
+
+The top's regions are sized by the global routes of the top (see the floorplan record in
+``runs/``). At the first estimate the crossbar region was 42 um wide, the west column's
+logic shared the 12 um west channel, and the south strip was 16 um. The route of that
+floorplan left 51,328 tracks over capacity where the buses from the north and from
+``u_bank1`` enter the crossbar region and at the mouths of the channels between the banks.
+A 16.5 um west region beside the west channel widens the crossbar region to 74 um and gives
+those buses an entry of 28.5 um, whose south 30 um hold no cells. With it the route left
+9 tracks over capacity or fewer.
 
 .. list-table::
    :header-rows: 1
@@ -767,39 +788,42 @@ fourth keeps ``u_bank3`` under the notch with a 6 um band above it.
      - 1,556 um2
      - kit
    * - A_cells,bank and A_bank
-     - 2,600 um2 and 16,341 um2
-     - estimate
+     - 2,067 um2 of synthesized cells, 17,053 um2
+     - synthesized
    * - h_bank and w_bank
-     - 110 um and 149 um
-     - estimate
+     - 116.10 um and 146.88 um
+     - placed
    * - A_cells,coal and h_coal
-     - 2,700 um2 and 140 um
-     - estimate
+     - 2,959 um2 of synthesized cells, 182.25 um
+     - synthesized
    * - w_col
-     - 42 um
-     - estimate
+     - 45.5 um
+     - placed
    * - c_west, c_21 and c_10
      - 12, 12 and 6 um
      - chosen
+   * - w_west
+     - 16.5 um
+     - from the top's routes
    * - w_junction, w_ring, h_strip and h_L2
-     - 14, 33, 16 and 26 um
-     - estimate
+     - 24, 33, 36 and 26 um
+     - from the top's routes (the ring and L2 regions at their least)
    * - the four bounds
-     - 406, 399, 390 and 387 um
-     - estimate
+     - 441.8, 424.8, 428.3 and 407.0 um
+     - placed
    * - S
-     - 406 um
-     - estimate
+     - 442 um, a box of 195,364 um2
+     - fixed at RTL freeze
 
-The west leg binds, so the ring region and the L2 region take the slack (40 um and 42 um).
-S is fixed at RTL freeze from the synthesized areas by the same formulas.
+The west leg binds, so the ring region and the L2 region take the slack (50.2 um and
+39.7 um). The bank height stays within 0.3 S - 6 um = 126.6 um.
 
-The trial floorplan of ``make place`` (see the placement record in ``runs/``) applies these
-rules to the synthesized areas. The bank came out at 146.88 x 116.10 um at 54.0% (2,067 um2
-of synthesized cells, 22 rows taller than first tried), the coalescer at 42.50 x 182.25 um at
-49.8%, and the smallest box that holds them with the 12 um west channel and the top's regions
-at 408.8 um, so the trial outline uses S = 410 um. The bank height stays within
-0.3 S - 6 um = 117 um.
+RTL freeze
+~~~~~~~~~~
+
+The RTL of every level is frozen as it stands at commit ``026a730``, which the layouts of
+this outline were built from. From then on an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and the outline above stays fixed.
 
 Reference model
 ---------------

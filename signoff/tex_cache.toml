@@ -66,3 +66,37 @@ name = "tex_coalescer"
 lef = "build/tex_coalescer/final/tex_coalescer.lef"
 gds = "build/tex_coalescer/final/tex_coalescer.gds"
 lib = { slow = "build/tex_coalescer/views/tex_coalescer_slow.lib", typical = "build/tex_coalescer/views/tex_coalescer_typical.lib", fast = "build/tex_coalescer/views/tex_coalescer_fast.lib" }
+
+# clock-domain crossings of the register ring (the specification's crossing table)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_ack_toggle", "u_ring_node.ring_req_toggle"]
+reason = "request and acknowledge toggles of the ring handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_rdata"]
+to = ["u_ring_node.hold_data_q"]
+reason = "read data held by the core side from its acknowledge toggle until the ring side has taken it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_data_q", "u_ring_node.hold_write_q", "u_ring_node.hold_addr_q"]
+reason = "write, offset and write data held by the ring side from its request toggle until the core side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_ring_node.u_core_reset_view.stage1_q"]
+reason = "core reset into its own synchronizer and into the ring side's view of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "u_registers.u_ring_reset_view.stage1_q"]
+reason = "ring reset into its own synchronizer and into the core side's view of it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_bank*.scan_out", "u_coalescer.scan_out"]
+reason = "scan data, which moves only in shift with scan_en high and each chain on one clock; the chains are flushed by the scan shift check"

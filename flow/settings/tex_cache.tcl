@@ -48,9 +48,9 @@ set max_wire_length 150
 # The top's tree reaches each partition's clock pin earlier than the top's own registers by
 # the insertion delay in that partition's timing view, which the tree builder reads. Its own
 # insertion delay comes from registers some 600 um from the clock pin, and it came out
-# between 586 and 682 ps over the floorplan runs of the 442 um outline.
-set clock_insertion_delay 640
-set clock_insertion_tolerance 60
+# between 556 and 682 ps over the floorplan runs of the 442 um outline.
+set clock_insertion_delay 620
+set clock_insertion_tolerance 70
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
