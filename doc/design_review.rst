@@ -136,8 +136,9 @@ the second build ``bench-replay16`` is the same testbench with ``REPLAY_ENTRIES`
      - ``reset_core`` (a core reset in each ring cycle of a ring-to-core transfer)
 
 Findings 5 and 13 are held by the floorplan check on every placed top. Their route-level
-run is the top's first global route (``runs/layout_top_global_route.rst``), which left
-13,596 gcell edges over capacity. The south strip carried a third of its horizontal tracks
-and the 12 um west channel 94% of its M3 tracks, while ``u_bank3``'s relays were placed at
-the north end of the junction and sent their buses through the channel between ``u_bank1``
-and ``u_bank2``. Both findings therefore stay open at route level until the top routes.
+run is the top's floorplan record (``runs/layout_top_floorplan.rst``). On the 410 um outline
+the first global route left 51,328 tracks over capacity, with the 12 um west channel at 94%
+of its M3 tracks. On the frozen 442 um outline the buses from the north enter the crossbar
+region through the west channel and a 16.5 um west region beside it, whose routed track use
+is 70% on M3 and under 50% on M5 and M7, the south strip carries ``u_bank3``'s buses at 40%
+of its horizontal tracks or less, and the global route leaves one track over capacity.

@@ -80,8 +80,8 @@ Outline and pins
 ----------------
 
 The outline is an L in a square box of side S, with the notch at the north-east S/2 wide
-and 0.7S tall. S is fixed at RTL freeze from the synthesized areas, and the first estimate
-is 406 um. The block routes on M1 to M7, so the chip may route over it only on M8 and above.
+and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the notch is
+221 um wide and 309.4 um tall. The block routes on M1 to M7, so the chip may route over it only on M8 and above.
 
 =============================== ================== =========================================
 Edge                            Layers             Pins
@@ -94,8 +94,8 @@ east of the south leg           none
 the two notch edges             none
 =============================== ================== =========================================
 
-The request pins lie beside ``u_coalescer`` (y 170 to 310 um at the first estimate), the
-texel pins below them (y 0 to 165 um), the L2 pins above the block's L2 region, and the ring
+The request pins lie beside ``u_coalescer`` (y 193.2 to 375.4 um), the texel pins below them
+(y 0 to 165 um), the L2 pins above the block's L2 region, and the ring
 pins at the east end of the south edge.
 
 Power

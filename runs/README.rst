@@ -133,7 +133,6 @@ before the clock tree and routing, and are left blank.
      -
      - 9,183.9 (65,684 cells)
      - `layout_top_global_route.rst`_
-
    * - top placement fixes, four runs
      - dff7b6b (scratch copy of the flow)
      - tex_cache
@@ -145,6 +144,50 @@ before the clock tree and routing, and are left blank.
      -
      - 62,634 cells (best run)
      - `layout_top_placement_fix.rst`_
+   * - top floorplan, seven runs
+     - 654c896 (scratch copy of the flow)
+     - tex_cache
+     - global route
+     - +37.9 to -723.5 (placement, ideal clocks)
+     -
+     -
+     - 56,151 to 1 tracks
+     -
+     - 56,661 to 57,702 cells after placement
+     - `layout_top_floorplan.rst`_
+   * - every level to GDS and sign-off
+     - c5438de
+     - tex_bank
+     - GDS, views, SIGNOFF PASS
+     - +65.6 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 1 track
+     - 0
+     - 2,925.3
+     - `layout_top_floorplan.rst`_
+   * - every level to GDS and sign-off
+     - c5438de
+     - tex_coalescer
+     - GDS, views, SIGNOFF PASS
+     - +35.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 3,748.6
+     - `layout_top_floorplan.rst`_
+   * - every level to GDS and sign-off
+     - c5438de
+     - tex_cache
+     - GDS, whole sign-off run FAIL (every miss listed)
+     - -99.0 (sign-off)
+     - -5,072
+     - +3.7 func FF, -73.4 shift SS (sign-off)
+     - 1 track
+     - 0
+     - 10,620.4 (84,133 cells)
+     - `layout_top_floorplan.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -152,3 +195,4 @@ before the clock tree and routing, and are left blank.
 .. _layout_partitions.rst: layout_partitions.rst
 .. _layout_top_global_route.rst: layout_top_global_route.rst
 .. _layout_top_placement_fix.rst: layout_top_placement_fix.rst
+.. _layout_top_floorplan.rst: layout_top_floorplan.rst

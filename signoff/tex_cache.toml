@@ -98,5 +98,5 @@ reason = "ring reset into its own synchronizer and into the core side's view of 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_bank*.scan_out", "u_coalescer.scan_out"]
+from = ["scan_in"]
 reason = "scan data, which moves only in shift with scan_en high and each chain on one clock; the chains are flushed by the scan shift check"
