@@ -8,7 +8,7 @@ sector are merged into one request, the requests are sorted into four cache bank
 banks look them up and fetch misses from L2, and the top returns the 16 selected 32-bit
 words to the filter unit as one 512-bit texel group. Texel groups leave in request order.
 The block is built in ASAP7 for a 1.0 GHz core clock at the slow corner (SS, 0.63 V,
-100 C, with OCV) and holds about 109,000 placed cells and 16 SRAMs.
+100 C, with OCV) and holds about 112,500 synthesized logic cells and 16 SRAMs.
 
 The block has three levels. ``tex_cache`` is the top. ``tex_coalescer`` is hardened
 once as ``u_coalescer``. ``tex_bank`` is hardened once and placed four times as
@@ -486,6 +486,47 @@ Derived sizes and margins
 Figures in this section follow from the kit's files and the first estimates. Those marked
 as estimates rest on areas, lengths or the typical-only SRAM view and will be replaced
 from synthesis and layout.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The planned sizes come from the trial synthesis at ``REPLAY_ENTRIES`` = 8 and count logic
+cells, with buffers and tie cells aside. The sign-off size check plans twice each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 20 20
+
+   * - Level
+     - Planned cells
+     - Instances
+     - Cells in the block
+     - Sign-off plan
+   * - ``tex_bank``
+     - 12,000
+     - 4
+     - 48,000
+     - 24,000
+   * - ``tex_coalescer``
+     - 20,500
+     - 1
+     - 20,500
+     - 42,000
+   * - ``tex_cache`` (own)
+     - 44,000
+     - 1
+     - 44,000
+     - 88,000
+   * - Block
+     -
+     -
+     - 112,500
+     -
+
+The top's own logic is larger than the first estimate of 16,000 cells because it holds the
+crossbar, the assembly window, the quad record FIFO, the relay and delay registers and the
+register ring.
+Placement adds clock, repair and port buffers, spares and taps to every level.
 
 Credit loops against queue depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

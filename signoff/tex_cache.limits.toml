@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 88000
 
 [limits]
 ir_drop_pct = 1.5
@@ -86,3 +86,7 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 195364
