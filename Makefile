@@ -15,6 +15,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/flat_timing.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
