@@ -13,10 +13,28 @@ Clocks
 
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both
 must run while either reset is asserted. In the scan shift mode both run at 100 MHz. The
-clock pins are on the south edge, ``core_clk`` below the block's west channel and
-``ring_clk`` at the east end of the south leg. The block's timing views carry its clock
-insertion delay, which the chip's tree must account for. The first estimate is about 600 ps
-for ``core_clk`` at the slow corner, to be replaced by the figure from the routed block.
+clock pins are on the south edge, ``core_clk`` at x = 59.9 um and ``ring_clk`` at
+x = 393.7 um.
+
+Each timing view gives the clock insertion delay from the clock pin to the level's own
+registers, as its earliest and latest clock tree path. The chip's tree must balance its
+other sinks against these. The figures are for a rising clock with a 20 ps transition at the
+pin, read from the A0 views that ``make handoff`` built at commit 73792c8 from the layouts
+of commit c5438de. A partition's figures start at its own clock pin.
+
+============ ================= ============ ============ ============
+Clock        Level             slow (ps)    typical (ps) fast (ps)
+============ ================= ============ ============ ============
+``core_clk`` block             475 to 772   353 to 573   282 to 456
+``ring_clk`` block             317 to 339   233 to 255   184 to 205
+``core_clk`` ``tex_bank``      188 to 292   141 to 208   114 to 163
+``core_clk`` ``tex_coalescer`` 261 to 297   191 to 218   148 to 173
+============ ================= ============ ============ ============
+
+The wide spread on ``core_clk`` at the block comes from the clock skew of the top's tree,
+which is one of the A0 block's open sign-off items. The slow view of the block gives
+``core_clk`` a minimum period of 1,099 ps, above the 1 ns target, because the A0 block
+still misses setup at the slow corner by 99 ps.
 
 Resets
 ------
@@ -83,28 +101,56 @@ The outline is an L in a square box of side S, with the notch at the north-east 
 and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the notch is
 221 um wide and 309.4 um tall. The block routes on M1 to M7, so the chip may route over it only on M8 and above.
 
-=============================== ================== =========================================
-Edge                            Layers             Pins
-=============================== ================== =========================================
-west                            M4 and M6          request port, texel port
-north of the west leg           M5                 L2 request and fill ports
-south                           M5                 ring, ``ring_node_id``, clocks, resets,
-                                                   ``scan_en``, ``scan_mode``, scan chains
-east of the south leg           none
-the two notch edges             none
-=============================== ================== =========================================
+.. list-table::
+   :header-rows: 1
 
-The request pins lie beside ``u_coalescer`` (y 193.2 to 375.4 um), the texel pins below them
-(y 0 to 165 um), the L2 pins above the block's L2 region, and the ring
-pins at the east end of the south edge.
+   * - Edge
+     - Layers
+     - Ports
+     - Span (um, from the lower-left corner)
+   * - west
+     - M4, M6
+     - ``req_valid``, ``req_ready``, ``req_sector``, ``req_word``
+     - y 194.4 to 352.5
+   * - west
+     - M4, M6
+     - ``texel_valid``, ``texel_data``
+     - y 18.3 to 164.9
+   * - north of the west leg
+     - M5
+     - ``l2_*``
+     - x 60.7 to 121.3
+   * - south
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``
+     - x 45.5 to 244.7
+   * - south
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - x 393.7 to 410.5
+   * - east of the south leg
+     - none
+     -
+     -
+   * - the two notch edges
+     - none
+     -
+     -
+
+The spans are read from the block's abstract.
 
 Power
 -----
 
-The supply pins are VDD and VSS on the block's M7 straps. The block keeps its own static IR
-drop within 3% of the supply per rail, measured from those pins, shared as 1.5% inside each
-partition and 1.5% in the top. The chip grid's drop to the pins is in the chip's own budget
-and adds to the block's. For the drop analysis each of the 16 SRAMs counts as 6 mW.
+The supply pins are VDD and VSS. At the block they are its M7 straps (42 VDD and 41 VSS
+shapes in the abstract), which the chip's grid joins from M8. Each partition brings them
+out as M6 stripes, which the top's M7 straps join.
+
+Static IR drop is limited to 3% of the supply per rail for the block, measured from its
+supply pins. The drops of the levels add, so the limit is shared as 1.5% inside each
+partition, measured from the partition's own pins, and 1.5% in the top. The chip grid's
+drop to the block's pins is in the chip's own budget and adds to the block's. For the drop
+analysis each of the 16 SRAMs counts as 6 mW.
 
 Test
 ----
@@ -116,27 +162,108 @@ numbering is in *Seine-TEX interface*, Top ports.
 Views delivered
 ---------------
 
-The same set is delivered for the top and for each hardened partition (``tex_bank``,
-``tex_coalescer``), once for each stepping.
+The same set is delivered for the block (``tex_cache``) and for each hardened partition
+(``tex_bank``, ``tex_coalescer``), once for each stepping. ``make handoff`` writes each set
+into a folder of its own, ``handoff/STEPPING/LEVEL`` under the build folder.
 
-================ ===========================================================
-View             Content
-================ ===========================================================
-GDS              the layout, partitions merged at the top
-LEF              abstract with pins, obstructions and supply pins
-Liberty          timing model for each corner (slow and fast)
-netlist          the routed gate-level netlist
-SPEF             extracted parasitics for each corner
-SDC              constraints for the functional and shift modes
-================ ===========================================================
+.. list-table::
+   :header-rows: 1
 
-Every timing figure of the block rests on the kit's typical-only SRAM view, derated in
-sign-off, and is an estimate in that sense.
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the final layout, with the partitions merged at the top
+   * - ``LEVEL.lef``
+     - abstract with signal and supply pins and the obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of one corner each
+   * - ``LEVEL.v``
+     - routed netlist, without taps, decaps and fillers
+   * - ``LEVEL.spef``
+     - extracted parasitics
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``manifest.txt``
+     - size and SHA-256 of each file, and the commit and layout folder that the set was built
+       from
+
+======== ======= ======= =====
+Corner   Process Supply  Temp.
+======== ======= ======= =====
+slow     SS      0.63 V  100 C
+typical  TT      0.70 V  25 C
+fast     FF      0.77 V  0 C
+======== ======= ======= =====
+
+Every Liberty view is written in a session that loads its corner alone, because with
+several corners loaded the fast view takes the slow corner's delays and hides hold misses at
+the level above. It is written from a copy of the functional constraints without the input
+drivers, which would otherwise be counted into every arc, and with ``scan_en`` and
+``scan_mode`` free, so that one view serves both modes. The block's view keeps the arcs of
+its scan pins, which the functional constraints cut. The model leaves out exceptions that
+name an end point, which at the block are the bounds on its clock-domain crossings. Those
+paths run between the block's own registers, so no arc of the model rests on them. The
+block's view reads the partitions through their own views of the same corner and stepping.
+
+The fakeram7_64x256 SRAM has a typical view only, which stands in at every corner with
+twice the derate of the cells. Every Liberty view of ``tex_bank``, and every view of the
+block, which reads the banks' views, rests on that model and is an estimate. The views of
+``tex_coalescer`` and the GDS, LEF, netlist and SPEF of every level do not.
+
+The kit's platform gives one set of extraction rules for every corner, so each level has a
+single SPEF, extracted with those rules in the flow's last stage and read at all three
+corners. The block's SPEF holds only the top's own nets. Flat timing reads each partition's
+SPEF for its instances (``u_bank0`` to ``u_bank3``, ``u_coalescer``), and the block's
+netlist instantiates the modules ``tex_bank`` and ``tex_coalescer`` from the partitions'
+netlists.
+
+Each SDC is written by the timing tool from the level's constraints of that mode, after the
+routed layout and its SPEF are read at the slow and fast corners. Its port delays refer to
+the clock pin of a register near the mean clock arrival (``-reference_pin``), as sign-off
+measures them. Times are in ps and loads in fF. The written file holds no comments, and the
+reason for each timing exception stands with the level's constraints in the repository.
+The partitions' files carry their budgets inside the block, not the block's port timing.
+
+The block's abstract keeps the 442 um box as its size, because the kit's technology defines
+no overlap layer that could give the outline. Its obstructions follow the L on every layer
+from the implants to M7 and leave the notch free, and nothing above M7 is closed, so the
+chip can place and route in the notch and route over the block on M8 and above. A placer
+that takes the size as the block's area must have the shared-memory block fixed in the
+notch.
+
+Status
+~~~~~~
+
+The A0 block does not sign off yet, so its views describe a layout with open misses. The A0
+views of all three levels were built at commit 73792c8 and pass the hand-off check:
+every file is present and not empty, every pin of the abstract and port of the netlist is
+in every Liberty view with its direction, the supply pins are there, the three corners
+differ, the latest insertion delay falls from slow to fast, and the manifest matches the
+files. The check was seen to fail on a copy without its LEF, a view without ``scan_en`` and
+a fast view that was the slow one. The views were not read back by the sign-off command,
+and no flat timing of the block was run on them. The A1 views are not built yet, because
+the A1 layouts do not exist.
 
 Steppings
 ---------
 
 A0 is the base stepping and A1 its metal-only respin. Both have the same outline, pins,
 placement and every layer below M1, so an A1 block drops into an A0 floorplan unchanged.
-A1 lets a bank look up a hit to a valid sector while its fill table is full, and makes
-STATUS.REPLAY_FULL a sticky flag. The block has no register that tells the steppings apart.
+Their ports and registers are the same, and they behave differently in two places only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - A1
+   * - a bank's lookup while its fill table is full
+     - waits
+     - proceeds if it hits a valid sector
+   * - STATUS.REPLAY_FULL (offset 1, bit 3)
+     - reads 0
+     - set when the replay queue fills, cleared by a write of 1
+
+The block has no register that tells the steppings apart. The A1 block is the A0 top layout
+with the A1 partitions in place. Its views keep the cell and pin names of A0, and the
+Liberty library names carry the stepping (``tex_bank_a1_slow``, for example).
