@@ -240,9 +240,13 @@ every file is present and not empty, every pin of the abstract and port of the n
 in every Liberty view with its direction, the supply pins are there, the three corners
 differ, the latest insertion delay falls from slow to fast, and the manifest matches the
 files. The check was seen to fail on a copy without its LEF, a view without ``scan_en`` and
-a fast view that was the slow one. The views were not read back by the sign-off command,
-and no flat timing of the block was run on them. The A1 views are not built yet, because
-the A1 layouts do not exist.
+a fast view that was the slow one.
+
+The views were read back once by hand in OpenSTA with the kit's slow libraries. The bank's
+netlist, SPEF and functional SDC gave a setup slack of +64.8 ps, and the block's, with the
+partitions' slow views, -98.6 ps on the fill bus to ``u_bank3``, against +65.6 and -99.0 ps
+in sign-off. The sign-off command has not read the views, and no flat timing of the block
+was run on them. The A1 views are not built yet, because the A1 layouts do not exist.
 
 Steppings
 ---------
