@@ -17,8 +17,11 @@ if {[llength $sram_cells]} {
 }
 
 # the test pins are held per mode, and scan_mode also bypasses both reset synchronizers
-set_case_analysis $shift_mode [get_ports scan_en]
 set_case_analysis $shift_mode [get_ports scan_mode]
+if {![info exists scan_enable_free] || !$scan_enable_free} {
+  # scan_en is held per mode as well, but left free in the flow's constraints
+  set_case_analysis $shift_mode [get_ports scan_en]
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

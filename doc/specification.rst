@@ -276,6 +276,10 @@ floorplan script places them from the partitions' finished abstracts.
      - x 0-74.0, y 0-193.2
      - crossbar, assembly window, texel register, record FIFO, delay registers for
        ``u_bank1`` and ``u_bank2``, against the texel pins
+   * - port strip
+     - x 0-1.9, y 192.1-376.5
+     - the request ports' buffers and delay cells alone, in a fenced region whose rows
+       carry a tap at each end
    * - ``u_coalescer``
      - x 3.0-45.5, y 193.2-375.4
      - against the request pins, 3 um in from the edge so that the pins can be routed to it
@@ -322,6 +326,69 @@ The two channels between the stacked banks hold no cells, and their rows carry n
 They are for buses alone, because buffers and logic placed there took the tracks at their
 west mouths. The bank column ends at the notch, so the junction is reached only through the
 south strip.
+
+Every port of the top has a buffer or delay cell of its own at the edge, the request ports
+that meet ``u_coalescer``'s pins too. Those stand in the port strip, which the tap cutter
+would drop for its width, so the floorplan script makes its rows itself. No other cell may
+stand there, because logic placed in the strip at the first try left the strip's gcells at
+260% of their capacity. ``l2_req_valid`` is gated by the raw ``core_rst_n`` and has 450 ps
+from that pin (its 1 ns bound less the 550 ps output delay), so both pins stand in the span
+of the west column, on the north and on the south edge, 442 um apart. Placed by the pin
+placer alone, ``l2_req_valid`` landed 160 um further east and missed the bound by 97 ps.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placement density is set by the densest region, the crossbar region. The table
+gives the cell area of each region in the routed top, with taps and filler aside, against
+its row area (``scripts/region_areas.py`` on the final DEF of commit c5438de).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 14
+
+   * - Region
+     - Rows (um2)
+     - Cells (um2)
+     - Use
+   * - crossbar region
+     - 14,039
+     - 8,222
+     - 58.6%
+   * - west region
+     - 3,947
+     - 1,212
+     - 30.7%
+   * - south strip
+     - 5,116
+     - 487
+     - 9.5%
+   * - junction
+     - 2,941
+     - 217
+     - 7.4%
+   * - band
+     - 2,260
+     - 31
+     - 1.4%
+   * - ring region
+     - 6,531
+     - 231
+     - 3.5%
+   * - L2 region
+     - 8,613
+     - 160
+     - 1.9%
+
+The crossbar and the assembly window must sit against the texel pins, and they fill 59% of
+the crossbar region's rows once the tree, repair and hold cells are in. A density target
+below that would push crossbar logic out of the region and lengthen the response buses. At
+0.75 the placer packed the region's own wiring into the gcells where the buses enter it and
+the global route overflowed there. The target is therefore 0.60, the lowest that holds the
+crossbar region's cells, and every other region stays far below it. The L2 region, the ring
+region and the band hold few cells. Relays and port buffers go there only where a path
+passes through them: the L2 arbiter and the fill register sit against the L2 pins, and the
+scan-enable tree's buffers stand where their sinks are.
 
 Bus routes
 ~~~~~~~~~~

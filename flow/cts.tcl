@@ -175,6 +175,7 @@ if {abs($insertion - $clock_insertion_delay) > $clock_insertion_tolerance} {
 # ports: their buffers back, and hold delay on the inputs
 buffer_bare_ports
 add_port_hold_cells
+add_shift_hold_cells
 hold_port_nets
 
 # repair at both corners

@@ -73,6 +73,24 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 create_blockage -region [list $notch_x $notch_y $side $side]
 
+# rows under the notch
+# The grid's stripes keep their spacing from the notch's obstruction and end at the last via
+# below it, so the top rail of a row that reaches the notch edge would meet no stripe. Such a
+# row keeps only its part west of the notch.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > round($notch_x * $dbu) && [$box yMax] > round(($notch_y - $notch_rail_clearance) * $dbu)} {
+    set name [$row getName]
+    set row_site [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites [expr {(round($notch_x * $dbu) - [$box xMin]) / [$row getSpacing]}]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+}
+
 # partitions
 # the banks stack from the south strip up, each channel taken from the bank below it as
 # placed on its tracks, so that no channel grows past the table
@@ -107,6 +125,10 @@ lappend bus_channels [list [expr {round($column_east * $dbu)}] [expr {round(($co
   [expr {round($bank_x * $dbu)}] [expr {round(($coalescer_y + $bus_mouth_height) * $dbu)}]]
 
 # row pieces under 14 um beside a partition would get no tap
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width 14
 
@@ -124,6 +146,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# the port strip west of u_coalescer
+# The request ports meet u_coalescer's pins, and each gets a buffer of its own at the edge.
+# The tap cutter drops this strip for its width, so its rows are made here, each with a tap
+# at both ends.
+set tap [[ord::get_db] findMaster $tap_master]
+set coalescer_box [[dict get $partitions u_coalescer] getBBox]
+set strip_east [expr {[$coalescer_box xMin] - round($block_halo * $dbu)}]
+set strip_sites [expr {$strip_east / round($site_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set strip_rows 0
+dict for {y orient} $row_orients {
+  if {$y < [$coalescer_box yMin] - round($block_halo * $dbu) || $y + $row_step > [$coalescer_box yMax] + round($block_halo * $dbu)} {
+    continue
+  }
+  odb::dbRow_create $block PORT_STRIP_$strip_rows [[lindex [$block getRows] 0] getSite] 0 $y $orient HORIZONTAL \
+    $strip_sites [expr {round($site_width * $dbu)}]
+  foreach {strip_end x} [list west 0 east [expr {($strip_sites - 2) * round($site_width * $dbu)}]] {
+    set inst [odb::dbInst_create $block $tap PORT_STRIP_TAP_${strip_rows}_$strip_end]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  incr strip_rows
+}
+puts "floorplan: $strip_rows rows in the port strip, [expr {$strip_sites * $site_width}] um wide"
+
+# only the port cells may stand in the strip, which the flow fills as it buffers the ports
+set strip_region [odb::dbRegion_create $block port_strip]
+$strip_region setRegionType EXCLUSIVE
+odb::dbBox_create $strip_region 0 [expr {[$coalescer_box yMin] - round($block_halo * $dbu)}] \
+  $strip_east [expr {[$coalescer_box yMax] + round($block_halo * $dbu)}]
+odb::dbGroup_create $strip_region port_strip
 
 # top regions
 # The regions record the floorplan table's top areas and hold no cells: repair buffers join
@@ -152,11 +207,20 @@ set west_pins {}
 foreach pattern {req_* texel_*} {
   lappend west_pins {*}[get_ports $pattern]
 }
-set l2_pins [get_ports l2_*]
+# l2_req_valid is gated by the raw core_rst_n with 450 ps for the die's height, so both pins
+# stand in the west column's span, on the north and the south edge
+set reset_pin [get_ports core_rst_n]
+set l2_valid_pin [get_ports l2_req_valid]
+set l2_pins {}
+foreach port [get_ports l2_*] {
+  if {$port ne $l2_valid_pin} {
+    lappend l2_pins $port
+  }
+}
 set ring_pins [get_ports ring_*]
 set south_pins {}
 foreach port [get_ports *] {
-  if {[lsearch -exact [concat $west_pins $l2_pins $ring_pins] $port] < 0} {
+  if {[lsearch -exact [concat $west_pins $l2_pins $l2_valid_pin $reset_pin $ring_pins] $port] < 0} {
     lappend south_pins $port
   }
 }
@@ -164,6 +228,8 @@ set_io_pin_constraint -pin_names [get_ports texel_*] -region left:0-$texel_span
 set_io_pin_constraint -pin_names [get_ports req_*] -region \
   left:$coalescer_y-[expr {$coalescer_y + $coalescer_height}]
 set_io_pin_constraint -pin_names $l2_pins -region top:0-$notch_x
+set_io_pin_constraint -pin_names $l2_valid_pin -region top:$column_east-$bank_x
+set_io_pin_constraint -pin_names $reset_pin -region bottom:$column_east-$bank_x
 set_io_pin_constraint -pin_names $ring_pins -region bottom:$ring_x-$side
 set_io_pin_constraint -pin_names $south_pins -region bottom:$column_east-$ring_x
 place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \

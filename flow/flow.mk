@@ -10,10 +10,11 @@ endif
 
 # netlists and constraints, overridable per level while a level has no synthesis yet
 $(foreach level,$(FLOW_LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/synth/$(level).v))
+SDC_tex_cache ?= constraints/tex_cache.flow.sdc
 $(foreach level,$(FLOW_LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 
 pdn_script = $(if $(filter $(1),$(PARTITIONS)),flow/pdn_partition.tcl,flow/pdn_top.tcl)
-level_sdcs = $(SDC_$(1)) $(wildcard constraints/$(1).sdc)
+level_sdcs = $(SDC_$(1)) $(wildcard constraints/$(1).sdc) $(if $(filter $(1),$(PARTITIONS)),,constraints/$(1).func.sdc)
 
 # the top takes the partitions as blocks, by the views of their placed layouts for now
 block_lefs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
@@ -22,7 +23,7 @@ block_libs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUIL
 floorplan_inputs = $(NETLIST_$(1)) $(call level_sdcs,$(1)) flow/common.tcl flow/settings/$(1).tcl \
 	flow/floorplan_$(1).tcl $(call pdn_script,$(1)) flow/scan_swap.tcl $(call block_lefs,$(1)) $(call block_libs,$(1))
 place_inputs = $(BUILD)/$(1)/floorplan/$(1).odb $(call level_sdcs,$(1)) flow/common.tcl flow/settings/$(1).tcl \
-	flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(call block_libs,$(1))
+	flow/place.tcl flow/ports.tcl flow/spares.tcl flow/scan_stitch.tcl $(call block_libs,$(1))
 abstract_inputs = $(BUILD)/$(1)/place/$(1).odb $(call level_sdcs,$(1)) flow/common.tcl flow/settings/$(1).tcl \
 	flow/abstract.tcl
 

@@ -15,7 +15,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # partitions: the M7 straps land on their M6 supply pins
-define_pdn_grid -name partitions -macro -cells {tex_bank tex_coalescer} -voltage_domains CORE -halo $block_halo
+# The grid's halo is narrower than the rows' cut, so that the stripes reach the rail on the
+# halo edge of the first row beside a partition. With the full halo that rail met no stripe
+# over the whole width of u_bank3.
+define_pdn_grid -name partitions -macro -cells {tex_bank tex_coalescer} -voltage_domains CORE -halo $grid_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -21,7 +21,9 @@ file mkdir $stage_dir
 file delete $stage_dir/timing.txt
 
 # port buffers first, so that timing-driven placement sees them
+source [file dirname [info script]]/ports.tcl
 buffer_ports
+join_port_regions
 
 # global placement
 global_placement -timing_driven -density $place_density

@@ -4,22 +4,59 @@ proc port_place {port} {
   set dbu [$block getDbUnitsPerMicron]
   set box [[$block findBTerm [get_full_name $port]] getBBox]
   set core [$block getCoreArea]
-  set inset [expr {2 * $dbu}]
+  set inset [expr {round(([info exists ::port_cell_inset] ? $::port_cell_inset : 2.0) * $dbu)}]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# a port cell placed inside a fenced region joins its group
+proc join_port_region {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
+          && [$inst getGroup] eq "NULL"} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+proc join_port_regions {} {
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set place [port_place $port]
+    foreach iterm [[port_net $port] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        join_port_region $inst {*}$place
+      }
+    }
+  }
 }
 
 proc port_net {port} {
   return [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
 }
 
-# A port that meets a partition's pin alone needs no buffer, since the partition buffers its
-# own ports, and there is no room for one between a partition and the die edge.
+# every port has a buffer or delay cell of its own at the edge; at the top that holds for a
+# port that meets a partition's pin alone too
 proc port_is_bare {port} {
+  global partition_masters
   foreach iterm [[port_net $port] getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+    if {[$master isBlock]} {
+      if {[info exists partition_masters] && [$master getName] in $partition_masters} {
+        return 1
+      }
+    } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
       return 1
     }
   }
@@ -46,8 +83,9 @@ proc buffer_bare_ports {} {
   set count 0
   foreach port [all_inputs -no_clocks] {
     if {[port_is_bare $port]} {
-      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[port_net $port] getName]] \
-        -location [port_place $port] -buffer_name port_buffer -net_name port_buffer
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[port_net $port] getName]] \
+        -location [port_place $port] -buffer_name port_buffer -net_name port_buffer]
+      join_port_region [$block findInst [get_full_name $buffer]] {*}[port_place $port]
       incr count
     }
   }
@@ -68,6 +106,7 @@ proc buffer_bare_ports {} {
       lassign [port_place $port] x y
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED
+      join_port_region $buffer $x $y
       incr count
     }
   }
@@ -124,6 +163,7 @@ proc add_port_hold_cells {} {
           && [port_setup_slack $port] > $port_hold_setup_reserve} {
         set cell [insert_buffer -buffer_cell $port_hold_cell -net [get_nets [[port_net $port] getName]] \
           -location [port_place $port] -buffer_name port_hold -net_name port_hold]
+        join_port_region [[ord::get_db_block] findInst [get_full_name $cell]] {*}[port_place $port]
         # setup repair would size a delay cell up into a fast buffer
         set_dont_touch $cell
         incr added
@@ -136,6 +176,27 @@ proc add_port_hold_cells {} {
     }
   }
   set_dont_use $hold_cells
+}
+
+# The flow times the functional mode alone, where these inputs' paths are cut, so their
+# delay cells are set by name from the shift mode's hold and removal misses.
+proc add_shift_hold_cells {} {
+  global hold_cells port_hold_cell shift_hold_ports
+  if {![info exists shift_hold_ports]} {
+    return
+  }
+  unset_dont_use $hold_cells
+  set added 0
+  foreach port [get_ports $shift_hold_ports] {
+    set cell [insert_buffer -buffer_cell $port_hold_cell -net [get_nets [[port_net $port] getName]] \
+      -location [port_place $port] -buffer_name port_shift_hold -net_name port_shift_hold]
+    join_port_region [[ord::get_db_block] findInst [get_full_name $cell]] {*}[port_place $port]
+    set_dont_touch $cell
+    incr added
+  }
+  set_dont_use $hold_cells
+  estimate_parasitics -placement
+  puts "ports: $added delay cells for the shift mode"
 }
 
 # the port nets are kept from later repair, so that every port keeps its buffer

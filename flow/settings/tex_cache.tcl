@@ -3,6 +3,9 @@ set die_side 442.0
 # bank 3 stands flush on the south edge, so the core fills the die
 set core_margin 0.0
 set block_halo 1.08
+# a rail closer than this to the notch edge gets no via from the grid
+set notch_rail_clearance 0.1
+set grid_halo 0.54
 
 # regions and channels of the floorplan table
 set coalescer_inset 3.0
@@ -65,6 +68,13 @@ set hold_margin 10
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_hold_cell HB4xp67_ASAP7_75t_R
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# port cells stand in the first microns of the core, in the strip beside u_coalescer too
+set port_cell_inset 1.0
+set partition_masters {tex_bank tex_coalescer}
+# In the shift mode scan_in[20] missed hold by 73 ps and ring_rst_n, which reaches the ring
+# registers' resets directly there, missed removal by 65 ps at SS. The flow's constraints cut
+# both, so each gets a delay cell.
+set shift_hold_ports {scan_in[20] scan_in[21] scan_in[22] ring_rst_n}
 # a delay cell goes only on an input with this much setup slack, the cell's 105 ps at SS and a margin
 set port_hold_setup_reserve 130
 
