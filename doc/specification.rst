@@ -481,6 +481,47 @@ pins, and 1.5% to the top, from the top's supply pins to the partitions' pins an
 cells. For the drop analysis every SRAM counts as 6 mW, which gives 24 mW per bank and 96 mW
 for the block before the cells.
 
+The block draws about 200 mW at the typical corner (198 mW in the sign-off power run of the
+first full pass, 40 mW for each bank and 7 mW for the coalescer), 280 mA on each rail at
+0.7 V. The top's M7 straps are 0.544 um wide at a pitch of 10.8 um for each net, 41 of
+them per net, and every strap is a supply pin along its whole length, on which the chip's M8
+straps land. A bank's 57 mA thus enters over the 14 straps of each net that cross it, about
+4 mA a strap, through the 4 by 7 cut V6 arrays onto its M6 pins. The M5 and M6 stripes of
+the top's own regions, 5.4 um apart, leave no rail more than 2.7 um from a via stack.
+
+Two places broke that rule in the first full pass, and the floorplan script now avoids both.
+The grid's stripes end at the last via inside the notch's obstruction, so the top row of the
+south leg, whose VDD rail lies on the notch edge, was cut off. That row piece is removed.
+The grid's halo around the partitions equalled the rows' cut, so the rail on the halo edge of
+the first row above ``u_bank3`` met no stripe over the bank's width, and the cells there saw
+20 mV on VSS. The grid's halo is now 0.54 um, half the rows' cut.
+
+The measured drops of each level and their sums are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Level
+     - VDD
+     - VSS
+   * - top, to the partitions' pins and the top's cells
+     - 1.39%
+     - 1.37%
+   * - ``tex_bank``, from its own pins
+     - 0.57%
+     - 0.41%
+   * - ``tex_coalescer``, from its own pins
+     - 0.21%
+     - 0.19%
+   * - top and bank, the worst sum
+     - 1.96%
+     - 1.78%
+
+The top's figures come from the sign-off IR run on the layout of commit 8773abe, the
+partitions' from their whole sign-off runs of the first full pass. The top's worst points
+are the M6 pins of ``u_bank2``, fed through the V6 arrays of the straps above it.
+
 Scan and clock gating
 ---------------------
 

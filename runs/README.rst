@@ -189,6 +189,18 @@ before the clock tree and routing, and are left blank.
      - 10,620.4 (84,133 cells)
      - `layout_top_floorplan.rst`_
 
+   * - top grid, port cells, shift mode, three runs
+     - 8773abe
+     - tex_cache
+     - GDS, sign-off grid, power, ir, slack, electrical, clocks
+     - -43.2 (sign-off)
+     - -533
+     - -3.9 func FF (sign-off)
+     - 8 tracks
+     - 0
+     - 10,591.3 (82,708 cells)
+     - `closure_top_grid_ports.rst`_
+
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
 .. _a1_trial_eco.rst: a1_trial_eco.rst
@@ -196,3 +208,4 @@ before the clock tree and routing, and are left blank.
 .. _layout_top_global_route.rst: layout_top_global_route.rst
 .. _layout_top_placement_fix.rst: layout_top_placement_fix.rst
 .. _layout_top_floorplan.rst: layout_top_floorplan.rst
+.. _closure_top_grid_ports.rst: closure_top_grid_ports.rst
