@@ -194,7 +194,7 @@ before the clock tree and routing, and are left blank.
      - tex_cache
      - GDS, sign-off grid, power, ir, slack, electrical, clocks
      - -43.2 (sign-off)
-     - -533
+     - -532
      - -3.9 func FF (sign-off)
      - 8 tracks
      - 0
