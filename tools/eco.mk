@@ -66,3 +66,47 @@ eco-trial-equivalence-tex_bank: $(ECO_TRIAL)/tex_bank.odb $(ECO_TRIAL)/a0/refere
 	test "$$(cat $(ECO_TRIAL)/equivalence/a1/exit_status)" = 0
 	test "$$(cat $(ECO_TRIAL)/equivalence/a0/exit_status)" = 0
 	test "$$(cat $(ECO_TRIAL)/equivalence/a1_against_a0/exit_status)" = 1
+
+# A1 partitions: synthesis of the patched RTL, whose inner stages guide the proofs, and its
+# reference netlist; both run in the copy, where the include folder and constraints resolve
+a1_rtl_tex_bank = $(eco_bank_rtl)
+a1_rtl_tex_coalescer = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/coalescer/*.sv))
+
+define a1_proofs
+$(BUILD)/$(1)_a1/synth/$(1).v: $(BUILD)/a1/rtl.stamp tools/synth.tcl
+	mkdir -p $$(dir $$@)
+	cd $(BUILD)/a1 && gatesyn $(CURDIR)/tools/synth.tcl $(1) $$(abspath $$(dir $$@)) $(a1_rtl_$(1)) \
+		> $$(abspath $$(dir $$@))/$(1).log 2>&1 || { tail -n 20 $$(dir $$@)/$(1).log; exit 1; }
+
+$(BUILD)/$(1)_a1/equivalence/reference.v: $(BUILD)/a1/rtl.stamp
+	mkdir -p $$(dir $$@)
+	cd $(BUILD)/a1 && gatesyn ref --top $(1) $(addprefix --lib ,$(eco_libs)) -I rtl/common \
+		--remove-port scan_out --findings $$(abspath $$@).findings -o $$(abspath $$@) $(a1_rtl_$(1)) \
+		> $$(abspath $$@).log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+
+# The A1 netlist must match the patched RTL and differ from the frozen one, which shows that the
+# proof sees the change; the A0 netlist must match the frozen RTL under the same settings.
+equivalence-a1-$(1): $(BUILD)/$(1)_a1/final/$(1).v $(BUILD)/$(1)_a1/equivalence/reference.v \
+		$(BUILD)/$(1)_a1/synth/$(1).v $(BUILD)/$(1)/equivalence/reference.v $(BUILD)/$(1)/final/$(1).v
+	$$(call a1_prove,$(1),a1,$(BUILD)/$(1)_a1/equivalence/reference.v,$(BUILD)/$(1)_a1/final/$(1).v,$(BUILD)/$(1)_a1/synth/stages)
+	$$(call a1_prove,$(1),a1_against_a0,$(BUILD)/$(1)/equivalence/reference.v,$(BUILD)/$(1)_a1/final/$(1).v,$(BUILD)/$(1)_a1/synth/stages)
+	$$(call a1_prove,$(1),a0,$(BUILD)/$(1)/equivalence/reference.v,$(BUILD)/$(1)/final/$(1).v,$(BUILD)/$(1)/synth/stages)
+	@for job in a1:0 a1_against_a0:1 a0:0; do \
+		status=$$$$(cat $(BUILD)/$(1)_a1/equivalence/$$$${job%:*}/exit_status); \
+		echo "equivalence-a1-$(1): $$$${job%:*} exit $$$$status, expected $$$${job#*:}"; \
+		test "$$$$status" = "$$$${job#*:}" || exit 1; done
+
+.PHONY: synth-a1-$(1) equivalence-a1-$(1)
+synth-a1-$(1): $(BUILD)/$(1)_a1/synth/$(1).v
+endef
+
+# $(1) level, $(2) job, $(3) reference, $(4) netlist, $(5) inner stages of its synthesis
+define a1_prove
+python3 tools/equivalence_job.py --work $(BUILD)/$(1)_a1/equivalence/$(2) --top $(1) --reference $(3) --netlist $(4) \
+	--stages $(5) --remove-port scan_out $(addprefix --clock ,$(equivalence_clocks_$(1))) \
+	$(addprefix --constant ,$(equivalence_constants_$(1))) $(addprefix --lib ,$(eco_libs))
+cd $$(realpath $(BUILD)/$(1)_a1/equivalence/$(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_status; \
+	tail -n 1 eqcheck.out
+endef
+
+$(foreach level,tex_bank tex_coalescer,$(eval $(call a1_proofs,$(level))))
