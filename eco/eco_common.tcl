@@ -132,14 +132,21 @@ set used_spares {}
 
 # rewiring
 # Every net whose pins change is recorded, so that its wires alone are torn up and routed again.
+# The flow marks port nets dont_touch, and the mark is lifted only while a pin is moved.
 proc reconnect {iterm net} {
   global changed_nets reconnected
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set changed_nets [$old getName] 1
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $kept
   }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
   dict set changed_nets [$net getName] 1
   incr reconnected
 }
@@ -164,12 +171,16 @@ proc placement {} {
   return $cells
 }
 
-proc check_placement_kept {before} {
+# a renamed cell is followed under its new name
+proc check_placement_kept {before {renamed {}}} {
   set after [placement]
   if {[dict size $after] != [dict size $before]} {
     eco_error "cell count changed from [dict size $before] to [dict size $after]"
   }
   dict for {name cell} $before {
+    if {[dict exists $renamed $name]} {
+      set name [dict get $renamed $name]
+    }
     if {![dict exists $after $name] || [dict get $after $name] ne $cell} {
       eco_error "$name changed"
     }
