@@ -1,0 +1,70 @@
+{
+  "top": "tex_bank",
+  "files": [
+    "build/a1/rtl/common/*.sv",
+    "build/a1/rtl/bank/*.sv"
+  ],
+  "inc": [
+    "build/a1/rtl/common"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tex_cache_tb",
+    "files": [
+      "build/a1/rtl/coalescer/*.sv",
+      "build/a1/rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "build/a1/rtl/common"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=conflicts +seed=2",
+      "+test=misses +seed=3",
+      "+test=window +seed=4",
+      "+test=pinning +seed=5",
+      "+test=invalidate +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ring +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tex_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tex_bank_a1.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peak_quads_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,83 @@
+{
+  "top": "tex_cache",
+  "files": [
+    "build/a1/rtl/common/*.sv",
+    "build/a1/rtl/bank/*.sv",
+    "build/a1/rtl/coalescer/*.sv",
+    "build/a1/rtl/top/*.sv"
+  ],
+  "inc": [
+    "build/a1/rtl/common"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tex_cache_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "build/a1/rtl/common"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=conflicts +seed=2",
+      "+test=misses +seed=3",
+      "+test=window +seed=4",
+      "+test=pinning +seed=5",
+      "+test=invalidate +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ring +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tex_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "tex_bank",
+    "tex_coalescer"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tex_cache.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peak_quads_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

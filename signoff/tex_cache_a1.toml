@@ -1,0 +1,108 @@
+include = "signoff/tex_cache.limits.toml"
+design = "designs/tex_cache_a1.json"
+
+# A1 keeps the top's own A0 layout and netlist, and takes the A1 partitions by their views and GDS
+[files]
+synth = "build/tex_cache/synth/tex_cache.v"
+def = "build/tex_cache/final/tex_cache.def"
+gds = "build/tex_cache_a1/final/tex_cache.gds"
+
+[frozen]
+start = "build/tex_cache/final/tex_cache.def"
+keep = ["placement", "base_layers", "pins", "outline"]
+reason = "neither A1 change reaches the top, whose cells, wires, pins and outline stay as in A0"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tex_cache.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tex_cache.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan and first placement"
+
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# the A1 partitions are hardened blocks, read by the views of their changed layouts
+[[macro]]
+name = "tex_bank"
+lef = "build/tex_bank_a1/final/tex_bank.lef"
+gds = "build/tex_bank_a1/final/tex_bank.gds"
+lib = { slow = "build/tex_bank_a1/views/tex_bank_slow.lib", typical = "build/tex_bank_a1/views/tex_bank_typical.lib", fast = "build/tex_bank_a1/views/tex_bank_fast.lib" }
+
+[[macro]]
+name = "tex_coalescer"
+lef = "build/tex_coalescer_a1/final/tex_coalescer.lef"
+gds = "build/tex_coalescer_a1/final/tex_coalescer.gds"
+lib = { slow = "build/tex_coalescer_a1/views/tex_coalescer_slow.lib", typical = "build/tex_coalescer_a1/views/tex_coalescer_typical.lib", fast = "build/tex_coalescer_a1/views/tex_coalescer_fast.lib" }
+
+# clock-domain crossings of the register ring (the specification's crossing table)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_ack_toggle", "u_ring_node.ring_req_toggle"]
+reason = "request and acknowledge toggles of the ring handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_rdata"]
+to = ["u_ring_node.hold_data_q"]
+reason = "read data held by the core side from its acknowledge toggle until the ring side has taken it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_data_q", "u_ring_node.hold_write_q", "u_ring_node.hold_addr_q"]
+reason = "write, offset and write data held by the ring side from its request toggle until the core side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_ring_node.u_core_reset_view.stage1_q"]
+reason = "core reset into its own synchronizer and into the ring side's view of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "u_registers.u_ring_reset_view.stage1_q"]
+reason = "ring reset into its own synchronizer and into the core side's view of it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan data, which moves only in shift with scan_en high and each chain on one clock; the chains are flushed by the scan shift check"
