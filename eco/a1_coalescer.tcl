@@ -37,6 +37,17 @@ proc inverted_output {inst} {
 
 set flag [find_register replay_full_q]
 set reset [find_register rst_q]
+
+# the gates below decode a free count of four bits, which eight replay entries give
+set free_bits 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_replay\.free_q\\?\[} [$inst getName]] && [is_register $inst]} {
+    incr free_bits
+  }
+}
+if {$free_bits != 4} {
+  eco_error "the replay queue's free count has $free_bits bits, and the change decodes 4"
+}
 set free_count {}
 for {set bit 0} {$bit < 4} {incr bit} {
   lappend free_count [find_register "u_replay\\.free_q\\\\?\\\[$bit\\\\?\\\]"]
@@ -44,15 +55,13 @@ for {set bit 0} {$bit < 4} {incr bit} {
 set flag_n [inverted_output $flag]
 set reset_n [inverted_output $reset]
 
-# The flag reaches its port through an inverter, whose output is the flag itself.
+# The flag reaches its port through an inverter, whose output is the flag itself. Where none
+# is found, a spare inverter beside the register makes it.
 set flag_net ""
 foreach iterm [$flag_n getITerms] {
   if {[$iterm isInputSignal] && [is_inverter [$iterm getInst]]} {
     set flag_net [output_net [$iterm getInst]]
   }
-}
-if {$flag_net eq ""} {
-  eco_error "no inverter on [$flag_n getName] gives the flag"
 }
 
 set clear_port [$block findBTerm status_clear]
@@ -112,6 +121,12 @@ set empty_high [take_spare nand2 $gate_target]
 set full_gate [take_spare nor2 $gate_target]
 set keep_gate [take_spare aoi22 [inst_center $flag]]
 set next_gate [take_spare nor2 [inst_center $flag]]
+if {$flag_net eq ""} {
+  set flag_inverter [take_spare {inv[0-9]+} [inst_center $flag]]
+  set flag_net [new_net replay_full_flag]
+  reconnect [$flag_inverter findITerm A] $flag_n
+  reconnect [$flag_inverter findITerm Y] $flag_net
+}
 
 # rewire
 # clear_q takes rst_q & status_clear, and replay_full_q takes

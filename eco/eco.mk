@@ -76,12 +76,17 @@ a1-$(1): eco-$(1) $(call a1_final,$(1))/$(1).gds views-a1-$(1) check-xor-$(1) sy
 endef
 $(foreach level,$(A1_PARTITIONS),$(eval $(call a1_partition,$(level))))
 
-# The top keeps its own A0 layout and takes the A1 partitions by their abstracts and GDS.
+# The top keeps its own A0 layout and takes the A1 partitions by their abstracts and GDS, so
+# its A1 database, netlist and parasitics are copies of A0's.
 a1_top_final := $(call a1_final,tex_cache)
 a1_partition_lefs := $(foreach p,$(A1_PARTITIONS),$(call a1_final,$(p))/$(p).lef)
 a1_partition_gds := $(foreach p,$(A1_PARTITIONS),$(call a1_final,$(p))/$(p).gds)
 
-$(a1_top_final)/tex_cache.gds: $(BUILD)/tex_cache/final/tex_cache.def flow/gds.py $(a1_partition_lefs) $(a1_partition_gds)
+$(foreach file,def v spef,$(a1_top_final)/tex_cache.$(file)): $(a1_top_final)/tex_cache.%: $(BUILD)/tex_cache/final/tex_cache.%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(a1_top_final)/tex_cache.gds: $(a1_top_final)/tex_cache.def flow/gds.py $(a1_partition_lefs) $(a1_partition_gds)
 	mkdir -p $(dir $@)
 	$(GDS_TOOL) flow/gds.py -rd def_file=$< -rd out_file=$@ \
 		-rd technology=$(platform_dir)/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
@@ -97,7 +102,7 @@ check-xor-tex_cache: $(a1_top_final)/tex_cache.gds $(BUILD)/tex_cache/final/tex_
 	@tail -n 1 $(a1_top_final)/xor.txt
 
 .PHONY: a1-tex_cache check-xor-tex_cache
-a1-tex_cache: $(a1_top_final)/tex_cache.gds check-xor-tex_cache
+a1-tex_cache: $(foreach file,def v spef gds,$(a1_top_final)/tex_cache.$(file)) check-xor-tex_cache
 
 a1: $(addprefix a1-,$(A1_PARTITIONS)) a1-tex_cache
 

@@ -1,16 +1,14 @@
 include = "signoff/tex_cache.limits.toml"
 design = "designs/tex_cache_a1.json"
 
-# A1 keeps the top's own A0 layout and netlist, and takes the A1 partitions by their views and GDS
+# A1 keeps the top's own A0 layout and netlist, copied into the A1 folder, and takes the A1
+# partitions by their views and GDS. The configuration has no frozen table, because sign-off
+# refuses a start that is the final layout itself; the XOR of the merged GDS against A0's
+# holds the layers below M1 instead.
 [files]
 synth = "build/tex_cache/synth/tex_cache.v"
-def = "build/tex_cache/final/tex_cache.def"
+def = "build/tex_cache_a1/final/tex_cache.def"
 gds = "build/tex_cache_a1/final/tex_cache.gds"
-
-[frozen]
-start = "build/tex_cache/final/tex_cache.def"
-keep = ["placement", "base_layers", "pins", "outline"]
-reason = "neither A1 change reaches the top, whose cells, wires, pins and outline stay as in A0"
 
 [[macro]]
 name = "fakeram7_64x256"
