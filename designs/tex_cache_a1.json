@@ -37,18 +37,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=conflicts +seed=2",
-      "+test=misses +seed=3",
-      "+test=window +seed=4",
-      "+test=pinning +seed=5",
-      "+test=invalidate +seed=6",
-      "+test=registers +seed=7",
-      "+test=reset_core +seed=8",
-      "+test=reset_ring +seed=9",
-      "+test=reset_both +seed=10",
-      "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+stepping=A1 +test=workload +seed=1",
+      "+stepping=A1 +test=conflicts +seed=2",
+      "+stepping=A1 +test=misses +seed=3",
+      "+stepping=A1 +test=window +seed=4",
+      "+stepping=A1 +test=pinning +seed=5",
+      "+stepping=A1 +test=invalidate +seed=6",
+      "+stepping=A1 +test=registers +seed=7",
+      "+stepping=A1 +test=reset_core +seed=8",
+      "+stepping=A1 +test=reset_ring +seed=9",
+      "+stepping=A1 +test=reset_both +seed=10",
+      "+stepping=A1 +test=random +seed=11",
+      "+stepping=A1 +test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,11 +159,13 @@ added, removed, resized or moved.
 Not run
 -------
 
-- No whole sign-off run of A1 was made, so bench, gate simulation, coverage, mutants,
-  structure, crossings, grid, antenna, power, IR drop, DRC, LVS and the clock checks are
-  still to run on this layout.
-- The testbench has no A1 test yet, so the new behaviour with a full fill table is proved
-  equal to the patched RTL but not simulated.
+- No whole sign-off run of A1 was made, so gate simulation, coverage, mutants, crossings,
+  grid, antenna, power, IR drop, DRC, LVS and the clock checks are still to run on this
+  layout. Structure passed (6 of 6).
+- The testbench runs with ``+stepping=A1``, which expects the A1 hit count with a full fill
+  table. On the patched RTL 10 of its 16 runs passed, and the other six failed only on the
+  coalescer's sticky STATUS flag, which the bench does not model yet (see
+  ``runs/eco_a1_coalescer.rst``).
 - The synthesis of the patched RTL, which is the sign-off's reference for equiv and guides
   the proofs, reads the A0 constraints with their 880 ps limit, so it is a little stricter
   than A1 needs.

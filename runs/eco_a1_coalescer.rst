@@ -151,10 +151,13 @@ Sign-off's figures: setup +35.8 ps and hold +10.1 ps, as in A0, 1 cell added and
 Not run
 -------
 
-- No whole sign-off run of A1 was made. Bench, gate simulation, coverage, mutants,
-  structure (the flag's former tie cell now drives nothing), crossings, grid, antenna,
-  power, IR drop, DRC, LVS and the clock checks are still to run on this layout.
-- The testbench has no A1 test of the sticky flag yet, so the new behaviour is proved equal
-  to the patched RTL but not simulated.
+- No whole sign-off run of A1 was made. Gate simulation, coverage, mutants, crossings, grid,
+  antenna, power, IR drop, DRC, LVS and the clock checks are still to run on this layout.
+  Structure passed (6 of 6), with the flag's former tie cell now driving nothing.
+- The testbench does not model the sticky flag yet. With ``+stepping=A1`` the bench check
+  passed 10 of 16 runs on the patched RTL, and the other six failed only where STATUS reads
+  the set flag, as in ``register 1 reads 00000008, expected 00000000`` (run
+  ``stepping=A1,test=conflicts,seed=2``, ``build/so_tex_cache_a1_bench``). The new behaviour
+  is therefore proved equal to the patched RTL but not yet checked by simulation.
 - The ``except`` pattern matches every spare flop. The base layers check and the change
   script's own comparison of every cell's master, place and orientation still hold them all.
