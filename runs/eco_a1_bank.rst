@@ -163,8 +163,8 @@ Not run
   grid, antenna, power, IR drop, DRC, LVS and the clock checks are still to run on this
   layout. Structure passed (6 of 6).
 - The testbench runs with ``+stepping=A1``, which expects the A1 hit count with a full fill
-  table. On the patched RTL 10 of its 16 runs passed, and the other six failed only on the
-  coalescer's sticky STATUS flag, which the bench does not model yet (see
+  table. On the patched RTL the bench check passed 10 of its 16 items, and the six failed
+  runs stop only on the coalescer's sticky STATUS flag, which the bench does not model yet (see
   ``runs/eco_a1_coalescer.rst``).
 - The synthesis of the patched RTL, which is the sign-off's reference for equiv and guides
   the proofs, reads the A0 constraints with their 880 ps limit, so it is a little stricter

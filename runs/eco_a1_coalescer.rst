@@ -155,8 +155,8 @@ Not run
   antenna, power, IR drop, DRC, LVS and the clock checks are still to run on this layout.
   Structure passed (6 of 6), with the flag's former tie cell now driving nothing.
 - The testbench does not model the sticky flag yet. With ``+stepping=A1`` the bench check
-  passed 10 of 16 runs on the patched RTL, and the other six failed only where STATUS reads
-  the set flag, as in ``register 1 reads 00000008, expected 00000000`` (run
+  passed 10 of its 16 items on the patched RTL, and the six failed items are runs that stop
+  only where STATUS reads the set flag, as in ``register 1 reads 00000008, expected 00000000`` (run
   ``stepping=A1,test=conflicts,seed=2``, ``build/so_tex_cache_a1_bench``). The new behaviour
   is therefore proved equal to the patched RTL but not yet checked by simulation.
 - The ``except`` pattern matches every spare flop. The base layers check and the change
