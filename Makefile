@@ -15,6 +15,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/flat_timing.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 clean:
@@ -44,7 +45,9 @@ images: layout
 # every level from the sources to GDS, then the whole sign-off of each level, one at a time,
 # and the project's own checks on the final views
 SIGNOFF_CORES ?= 8
-signoff: layout
+signoff: layout a1
 	for level in tex_bank tex_coalescer tex_cache; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || exit 1; done
+	for level in tex_bank_a1 tex_coalescer_a1 tex_cache_a1; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || exit 1; done
 	$(MAKE) check-own OWN_STAGE=final

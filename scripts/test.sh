@@ -56,6 +56,7 @@ step floorplan-check-bad make check-floorplan-bad
 step spares-tex_bank make check-spares-tex_bank
 step spares-check-bad make check-spares-bad
 step flat-timing-check-bad make check-flat-timing-bad
+step xor-check-bad make check-xor-bad
 
 for level in tex_bank tex_coalescer tex_cache; do
   eval "wait \$pid_$level"
