@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "tex_defines.svh"
 
 module tex_cache_tb;
 
@@ -35,6 +36,9 @@ module tex_cache_tb;
   localparam int MISSES = 4;
   localparam int MAX_FAILS = 10;
   localparam int STALL_LIMIT = 3000;
+  localparam int REPLAY_ENTRIES = `TEX_REPLAY_ENTRIES;
+  localparam int REPLAY_FULL = 3;
+  localparam int FILL_EDGES = 4;
 
   // run settings
   string test_name = "workload";
@@ -297,6 +301,12 @@ module tex_cache_tb;
   bit      reset_packet_on = 0;
   bit      sent_last_edge = 0;
 
+  // STATUS.REPLAY_FULL in A1: known clear, known set, or unknown after traffic that may fill the replay queue
+  bit          replay_known = 1;
+  bit          replay_set = 0;
+  int unsigned replay_settle = 0;
+  real         last_take_time = 0.0;
+
   // failures and the end of a run
   function automatic void finish_now();
     if (finishing) return;
@@ -341,6 +351,28 @@ module tex_cache_tb;
     end
   endfunction
 
+  // A quad taken alone with more sectors in one bank than the replay queue holds
+  // after its first issue fills the queue. Quads with one sector per bank, at
+  // most 8 in flight, never wait for a credit and so never use the queue.
+  function automatic void replay_after_take(sector_t list[$]);
+    int per_bank [4];
+    int most;
+    if (stepping != "A1") return;
+    per_bank = '{0, 0, 0, 0};
+    most = 0;
+    foreach (list[index]) begin
+      per_bank[list[index][3:2]]++;
+      if (per_bank[list[index][3:2]] > most) most = per_bank[list[index][3:2]];
+    end
+    if (most > REPLAY_ENTRIES && expect_queue.size() == 1) begin
+      replay_known = 1;
+      replay_set = 1;
+      replay_settle = cycle + FILL_EDGES + 2;
+    end else if ((most > 1 || expect_queue.size() > 8) && !(replay_known && replay_set)) begin
+      replay_known = 0;
+    end
+  endfunction
+
   function automatic void take_quad(quad_t quad);
     record_t record;
     sector_t list[$];
@@ -359,6 +391,8 @@ module tex_cache_tb;
     end
     if (expect_queue.size() > 16) fail($sformatf("%0d quads in flight, at most 16 are allowed", expect_queue.size()));
     unique_of(quad, list);
+    last_take_time = $realtime;
+    replay_after_take(list);
     lookups_since_reset += list.size();
     foreach (list[index]) begin
       sector_t sector;
@@ -722,6 +756,7 @@ module tex_cache_tb;
       {ring_in_valid, ring_in_write, ring_in_ack, ring_in_addr, ring_in_data} <= ring_send;
       ring_send_request = 0;
       ring_sent = 1;
+      ring_sent_time = $realtime;
     end else if (!ring_rst_n && reset_packet_on) begin
       {ring_in_valid, ring_in_write, ring_in_ack, ring_in_addr, ring_in_data} <= reset_packet;
     end else begin
@@ -772,6 +807,8 @@ module tex_cache_tb;
     fetch_check = 1;
     busy_window = 0;
     last_progress = cycle;
+    replay_known = 1;
+    replay_set = 0;
   endfunction
 
   function automatic real core_reset_length();
@@ -841,6 +878,13 @@ module tex_cache_tb;
     ring_send_request = 1;
   endtask
 
+  // the node takes a packet at the ring edge after the one that drove it
+  real ring_sent_time = 0.0;
+
+  function automatic real ring_take_edge();
+    return ring_sent_time + ring_period;
+  endfunction
+
   task automatic ring_finish(output packet_t reply, output bit lost);
     wait (ring_done);
     reply = ring_reply;
@@ -885,6 +929,33 @@ module tex_cache_tb;
     ring_access(1, offset, value, result);
   endtask
 
+  // STATUS with its other bits as given and REPLAY_FULL as the stepping and the traffic allow
+  function automatic bit status_matches(logic [31:0] value, logic [31:0] others);
+    if ((value & ~(32'd1 << REPLAY_FULL)) != others) return 0;
+    if (stepping == "A0") return !value[REPLAY_FULL];
+    if (!replay_known || cycle < replay_settle) return 1;
+    return value[REPLAY_FULL] == replay_set;
+  endfunction
+
+  task automatic status_check(logic [31:0] others);
+    logic [31:0] value;
+    ring_access(0, STATUS, 0, value);
+    if (!((status_matches(value, others) && ring_value_ok) || (value == 0 && ring_zero_ok)))
+      fail($sformatf("STATUS reads %h, expected %h with REPLAY_FULL %s", value, others, stepping == "A0" ? "0 (A0)" :
+                     !replay_known ? "either" : replay_set ? "1" : "0"));
+  endtask
+
+  // a write of 1 clears REPLAY_FULL, and leaves it unknown while the queue may still be full
+  task automatic write_status(logic [31:0] value);
+    bit quiet;
+    quiet = expect_queue.size() == 0 && !driving && send_counts.size() == 0;
+    write_reg(STATUS, value);
+    if (value[REPLAY_FULL]) begin
+      replay_known = quiet;
+      replay_set = 0;
+    end
+  endtask
+
   // QUADS counts every group before the edge that took the packet, and maybe some after it
   task automatic read_quads_in_flight();
     logic [31:0] value;
@@ -914,7 +985,7 @@ module tex_cache_tb;
     logic [31:0] hits;
     logic [31:0] misses;
     read_check(CONTROL, 0);
-    read_check(STATUS, 0);
+    status_check(0);
     read_check(QUADS, groups_since_reset);
     read_value(HITS, hits);
     read_value(MISSES, misses);
@@ -956,7 +1027,7 @@ module tex_cache_tb;
       busy_reads++;
       if (expect_busy && busy_reads == 1) begin
         read_value(STATUS, value);
-        if (value != 32'h4) fail($sformatf("STATUS reads %h during invalidation, expected 4", value));
+        if (!status_matches(value, 32'h4)) fail($sformatf("STATUS reads %h during invalidation, expected 4", value));
         else busy_seen(previous_busy);
         write_reg(CONTROL, 1);
       end
@@ -1467,7 +1538,7 @@ module tex_cache_tb;
     wait_quiet();
     expect_fetches({held, first, second}, name);
     check_events(0, 9, name);
-    read_check(STATUS, 0);
+    status_check(0);
   endtask
 
   // A fill takes the top's fill register and the bank's input register (and
@@ -1503,48 +1574,60 @@ module tex_cache_tb;
     check_events(1, 1, name);
   endtask
 
-  // With a full fill table A0 looks up nothing, and A1 lets the hits to valid
-  // sectors pass. The misses are other sectors of the hits' lines, so no line
-  // is replaced.
+  // With a full fill table A0 looks up nothing, and A1 lets a hit to a valid
+  // sector pass while a lookup behind it that needs the table waits: a hit to
+  // a pending sector, a miss on a line that is present, and a valid hit behind
+  // that miss. The misses are other sectors of the hits' lines, so no line is
+  // replaced.
   task automatic hits_past_full_table(int bank);
     sector_t valid[$];
     sector_t missing[$];
+    sector_t behind[$];
+    sector_t absent;
     logic [31:0] hits;
     logic [31:0] misses;
-    int expected_hits;
+    bit a1;
     string name;
     name = $sformatf("bank %0d, hits behind a full fill table", bank);
+    a1 = stepping == "A1";
     for (int set = 0; set < 4; set++) valid.push_back(sector_of(7300, set, bank, 0));
     for (int index = 0; index < 8; index++) missing.push_back(sector_of(7300, index % 4, bank, 1 + index / 4));
+    absent = sector_of(7300, 0, bank, 3);
+    behind = '{missing[0], absent, valid[1]};
     touch(valid, 4, name);
     mark_accounting();
 
-    // eight fills held with their slots freed, then the hits
+    // eight fills held with their slots freed, then the hits and the lookups behind them
     credit_at_take = 1;
     foreach (missing[index]) fill_held[missing[index]] = 1;
     send(missing);
     foreach (valid[index]) send_one(valid[index]);
+    foreach (behind[index]) send_one(behind[index]);
     foreach (missing[index]) wait_l2_request(missing[index], name);
     credit_at_take = 0;
     wait_cycles(60);
-    expected_hits = (stepping == "A1") ? valid.size() : 0;
     read_value(HITS, hits);
     read_value(MISSES, misses);
-    if (hits - hits_mark != 32'(expected_hits) || misses - misses_mark != 8)
+    if (hits - hits_mark != (a1 ? 32'(valid.size()) : 0) || misses - misses_mark != 8)
       fail($sformatf("%s: HITS rose by %0d and MISSES by %0d with the table full in %s, expected %0d and 8", name, hits - hits_mark,
-                     misses - misses_mark, stepping, expected_hits));
+                     misses - misses_mark, stepping, a1 ? valid.size() : 0));
+    if (l2_id_of.exists(absent)) fail($sformatf("%s: the miss behind the hits left for L2 with the table full", name));
 
-    // one fill frees an entry
+    // one fill frees an entry, which the miss behind takes and holds, so the table is full again
+    fill_held[absent] = 1;
     fill_held.delete(missing[5]);
     wait_l2_fill(missing[5], name);
-    wait_cycles(30);
+    wait_l2_request(absent, name);
+    wait_cycles(40);
     read_value(HITS, hits);
-    if (hits - hits_mark != 32'(valid.size()))
-      fail($sformatf("%s: HITS rose by %0d after an entry freed, expected %0d", name, hits - hits_mark, valid.size()));
+    read_value(MISSES, misses);
+    if (hits - hits_mark != 32'(valid.size() + (a1 ? 2 : 1)) || misses - misses_mark != 9)
+      fail($sformatf("%s: HITS rose by %0d and MISSES by %0d after an entry freed in %s, expected %0d and 9", name, hits - hits_mark,
+                     misses - misses_mark, stepping, valid.size() + (a1 ? 2 : 1)));
     fill_held.delete();
     wait_quiet();
-    expect_fetches(missing, name);
-    check_events(valid.size(), missing.size(), name);
+    expect_fetches({missing, absent}, name);
+    check_events(valid.size() + 2, missing.size() + 1, name);
   endtask
 
   task automatic run_misses();
@@ -1827,6 +1910,41 @@ module tex_cache_tb;
     check_counters();
   endtask
 
+  // A0 reads REPLAY_FULL as 0 throughout. In A1 a read taken after the queue
+  // has filled sees the flag, which stays set after the queue drains and
+  // clears only on a write of 1.
+  task automatic replay_full_flag();
+    sector_t crowded[$];
+    packet_t reply;
+    bit lost;
+    real fill_edge;
+    int bank;
+    wait_quiet();
+    write_status(32'h1 << REPLAY_FULL);
+    status_check(0);
+    bank = random_range(0, 3);
+    for (int index = 0; index < 16; index++) crowded.push_back(sector_of(260 + index, index, bank, index % 4));
+
+    // the quad goes in so that the queue fills a few cycles before the node takes the read
+    ring_start(own_packet_of(0, STATUS, 0));
+    wait (ring_sent);
+    while ($realtime < ring_take_edge() - 9.0 * core_period) @(posedge core_clk);
+    send(crowded);
+    ring_finish(reply, lost);
+    fill_edge = last_take_time + FILL_EDGES * core_period;
+    if (lost) fail("STATUS read beside the crowded quad lost");
+    else if (stepping == "A1" && fill_edge < taken_time && reply.data != (32'h1 << REPLAY_FULL))
+      fail($sformatf("STATUS reads %h from a packet taken %.1f ns after the replay queue filled", reply.data, taken_time - fill_edge));
+    else if (stepping == "A0" && reply.data != 0) fail($sformatf("STATUS reads %h in A0", reply.data));
+    else if (fill_edge >= taken_time) fail("the crowded quad was taken too late for the read beside it");
+    wait_quiet();
+    status_check(0);
+    write_status(32'hffff_fff7);
+    status_check(0);
+    write_status(32'h1 << REPLAY_FULL);
+    status_check(0);
+  endtask
+
   task automatic run_registers();
     sector_t pool[$];
     logic [31:0] value;
@@ -1855,8 +1973,8 @@ module tex_cache_tb;
     end
     write_reg(CONTROL, 32'hffff_fffe);
     read_check(CONTROL, 0);
-    write_reg(STATUS, 32'hffff_ffff);
-    read_check(STATUS, 0);
+    write_status(32'hffff_ffff);
+    status_check(0);
     for (int index = 0; index < 40; index++) send(random_list(pool, 8));
     wait_quiet();
     check_counters();
@@ -1865,18 +1983,19 @@ module tex_cache_tb;
     inject_id = 5'(random_range(8, 15));
     inject_pending = 1;
     wait_cycles(20);
-    read_check(STATUS, 32'h1);
+    status_check(32'h1);
     credit_owed += 32 - l2_depth;
     wait_cycles(60);
-    read_check(STATUS, 32'h3);
-    write_reg(STATUS, 0);
-    read_check(STATUS, 32'h3);
-    write_reg(STATUS, 32'h1);
-    read_check(STATUS, 32'h2);
-    write_reg(STATUS, 32'hffff_fffc);
-    read_check(STATUS, 32'h2);
-    write_reg(STATUS, 32'h2);
-    read_check(STATUS, 0);
+    status_check(32'h3);
+    write_status(0);
+    status_check(32'h3);
+    write_status(32'h1);
+    status_check(32'h2);
+    write_status(32'hffff_fffc);
+    status_check(32'h2);
+    write_status(32'h2);
+    status_check(0);
+    replay_full_flag();
     /* verilator unroll_disable */
     for (int index = 0; index < 4; index++) ring_foreign();
 
