@@ -14,6 +14,7 @@ TEXELS = 16
 WORDS = 8
 QUAD_TAGS = 16
 REPLAY_ENTRIES = 16
+STEPPINGS = ("A0", "A1")
 
 
 def bank_of(sector):
@@ -97,7 +98,7 @@ def texel_words(quad, memory):
     return [memory(sector, word) for sector, word in quad]
 
 
-def schedule(quad_requests, replay_entries=REPLAY_ENTRIES, arrival=None):
+def schedule(quad_requests, replay_entries=REPLAY_ENTRIES, arrival=None, full_cycles=None):
     # cycle 0 is the first cycle with quad 0 in the scheduler register.
     # credits are taken as always available, so the cycles hold only while no
     # credit, window or in-flight limit stops the scheduler.
@@ -140,6 +141,9 @@ def schedule(quad_requests, replay_entries=REPLAY_ENTRIES, arrival=None):
         waiting = waiting[free:]
         replay = [request for request in replay if request not in issued]
         replay.extend(moved)
+        # the entries written at the end of this cycle are held from the next
+        if full_cycles is not None and len(replay) == replay_entries:
+            full_cycles.append(cycle + 1)
 
         if current is not None and not waiting:
             current = None
@@ -186,7 +190,7 @@ class Bank:
         return "miss", victim
 
 
-def run(sequence, memory=memory_hash, replay_entries=REPLAY_ENTRIES):
+def run(sequence, memory=memory_hash, replay_entries=REPLAY_ENTRIES, stepping="A0"):
     # the word "invalidate" between quads clears every valid bit there
     quads = []
     clear_before = []
@@ -199,8 +203,11 @@ def run(sequence, memory=memory_hash, replay_entries=REPLAY_ENTRIES):
         clear_before.append(pending_clear)
         pending_clear = False
 
+    if stepping not in STEPPINGS:
+        raise ValueError("unknown stepping %s" % stepping)
     quad_requests = [coalesce(quad, index) for index, quad in enumerate(quads)]
-    entry = schedule(quad_requests, replay_entries)
+    full_cycles = []
+    entry = schedule(quad_requests, replay_entries, full_cycles=full_cycles)
 
     # each bank looks its requests up in issue order
     banks = [Bank() for _ in range(BANKS)]
@@ -213,7 +220,13 @@ def run(sequence, memory=memory_hash, replay_entries=REPLAY_ENTRIES):
             request.outcome, request.way = banks[request.bank].lookup(request.sector)
             order[request.bank].append(request)
 
-    result = {"replay_entries": replay_entries, "quads": [], "banks": []}
+    # A1 sets STATUS.REPLAY_FULL at the end of the first cycle in which the queue
+    # is full, so the flag reads 1 from the next cycle, and nothing in a run clears it. The banks differ between
+    # the steppings in timing alone, which this model does not keep.
+    result = {"replay_entries": replay_entries, "stepping": stepping, "quads": [], "banks": []}
+    result["replay_full_cycle"] = full_cycles[0] if full_cycles else None
+    result["status_replay_full"] = int(stepping == "A1" and bool(full_cycles))
+    result["status_replay_full_from"] = full_cycles[0] + 1 if stepping == "A1" and full_cycles else None
     for index, quad in enumerate(quads):
         requests = quad_requests[index]
         result["quads"].append({
@@ -297,8 +310,13 @@ def selftest():
     expect("16 in one bank, 8 entries", issue_cycles(result, 0), [(t, t) for t in range(TEXELS)])
     expect("next quad, 8 entries", (result["quads"][1]["entry_cycle"], issue_cycles(result, 1)),
            (9, [(0, 16), (4, 9), (8, 9), (12, 9)]))
-    result = run([crowded, spread], memory_index, replay_entries=16)
+    expect("replay queue full, A0", (result["replay_full_cycle"], result["status_replay_full"]), (1, 0))
+    result = run([crowded, spread], memory_index, replay_entries=8, stepping="A1")
+    expect("replay queue full, A1", (result["status_replay_full"], result["status_replay_full_from"]), (1, 2))
+    expect("same issues in both steppings", issue_cycles(result, 0), [(t, t) for t in range(TEXELS)])
+    result = run([crowded, spread], memory_index, replay_entries=16, stepping="A1")
     expect("16 in one bank, 16 entries", issue_cycles(result, 0), [(t, t) for t in range(TEXELS)])
+    expect("15 entries used of 16, A1", (result["replay_full_cycle"], result["status_replay_full"]), (None, 0))
     expect("next quad, 16 entries", (result["quads"][1]["entry_cycle"], issue_cycles(result, 1)),
            (1, [(0, 16), (4, 1), (8, 1), (12, 1)]))
 
@@ -348,13 +366,14 @@ def main():
     parser.add_argument("--run", metavar="FILE", help="JSON list of quads and \"invalidate\" marks")
     parser.add_argument("--replay-entries", type=int, default=REPLAY_ENTRIES)
     parser.add_argument("--memory", choices=sorted(MEMORY_FUNCTIONS), default="hash")
+    parser.add_argument("--stepping", choices=STEPPINGS, default="A0")
     arguments = parser.parse_args()
     if arguments.selftest:
         return 0 if selftest() else 1
     if arguments.run:
         with open(arguments.run) as handle:
             sequence = json.load(handle)
-        result = run(sequence, MEMORY_FUNCTIONS[arguments.memory], arguments.replay_entries)
+        result = run(sequence, MEMORY_FUNCTIONS[arguments.memory], arguments.replay_entries, arguments.stepping)
         json.dump(result, sys.stdout, indent=1)
         print()
         return 0
