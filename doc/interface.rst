@@ -224,8 +224,9 @@ CONTROL     0     INVALIDATE          a write of 1 starts an invalidation, a wri
 STATUS      0     FILL_UNEXPECTED     set by a dropped fill, a write of 1 clears it
 STATUS      1     CREDIT_OVERFLOW     set by a dropped credit, a write of 1 clears it
 STATUS      2     INVALIDATE_BUSY     reads as CONTROL.INVALIDATE, read only
-STATUS      3     REPLAY_FULL         A0 reads 0. A1 sets it when the replay queue
-                                      fills, and a write of 1 clears it
+STATUS      3     REPLAY_FULL         A0 reads 0. A1 sets it in every cycle in which
+                                      the replay queue is full, and a write of 1
+                                      clears it (see Steppings)
 =========== ===== =================== ===============================================
 
 A sticky bit that is set and cleared in the same cycle stays set. A write of 1 to
@@ -447,3 +448,33 @@ A0 and A1 have the same ports, pins and registers. They differ in two places onl
    * - STATUS.REPLAY_FULL
      - reads 0
      - set when the replay queue fills, cleared by a write of 1
+
+Full fill table in A1
+~~~~~~~~~~~~~~~~~~~~~
+
+With all 8 fill-table entries in use, the head of the request queue is looked up when its
+tag hits and its sector is valid. A head that misses, or that hits a sector whose fill is
+still outstanding, waits until an entry frees, and the lookups behind it wait too because
+the queue is in order. Data, counts and the order of lookups are as in A0.
+
+Replay-full flag in A1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the coalescer changes. The top already reads ``status_replay_full`` as STATUS bit 3
+and turns a ring write of 1 to that bit into a ``status_clear`` pulse, so its logic and
+layout are the same in both steppings.
+
+The coalescer's flag register loads 1 at the end of every cycle in which all
+``REPLAY_ENTRIES`` entries of the replay queue are valid, and otherwise keeps its value
+until a clear. ``status_clear`` is 1 in the cycle after the core-side write and is
+registered at the coalescer input, so the flag clears at the second edge after that write.
+If the queue is full in the cycle of the clear, the flag stays set and never reads 0 in
+between.
+
+A quad taken at edge *T* while the coalescer is idle, with *k* distinct sectors in one bank,
+issues one of them directly and offers the other *k* - 1 to the queue. With *k* - 1 at least
+``REPLAY_ENTRIES`` the queue is full from edge *T* + 3, together with the quad's first issue,
+and ``status_replay_full`` is 1 from edge *T* + 4. Quads with one sector in each bank, at
+most 8 of them in flight, never use the queue. Over the ring, a STATUS read returns the flag
+as set when the flag was set before the ring edge at which the node took the packet. A flag
+set after that edge may or may not be seen, as for the counters.
