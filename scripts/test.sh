@@ -48,6 +48,9 @@ for level in tex_bank tex_coalescer tex_cache; do
 done
 
 step reference-model python3 model/tex_model.py --selftest
+step bench-partitions make bench-partitions
+step bench-a1 make bench-a1
+step bench-a1-bad make bench-a1-bad
 step synthesis make synth
 step place-tex_bank make place-tex_bank
 step equivalence-tex_bank make equivalence-tex_bank

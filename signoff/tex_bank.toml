@@ -32,3 +32,10 @@ input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# the partition's own bench checks its ports where the top's bench cannot see them
+[[extra_bench]]
+top = "tex_bank_tb"
+files = ["tb/partition/tex_bank_tb.sv"]
+inc = ["rtl/common"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2"]

@@ -37,3 +37,10 @@ load_ff = 5.0
 what = "unread_input"
 names = ["status_clear"]
 reason = "reserved for the A1 stepping, whose sticky replay-full flag is cleared by it; A0 reads it into nothing"
+
+# the partition's own bench checks its ports where the top's bench cannot see them
+[[extra_bench]]
+top = "tex_coalescer_tb"
+files = ["tb/partition/tex_coalescer_tb.sv"]
+inc = ["rtl/common"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2"]

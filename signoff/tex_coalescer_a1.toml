@@ -60,3 +60,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# the partition's own bench checks its ports where the top's bench cannot see them
+[[extra_bench]]
+top = "tex_coalescer_tb"
+files = ["tb/partition/tex_coalescer_tb.sv"]
+inc = ["rtl/common"]
+plusargs = ["+stepping=A1 +test=traffic +seed=1", "+stepping=A1 +test=traffic +seed=2"]

@@ -69,28 +69,22 @@ bench-partitions: $(BENCH_BUILD)/partition/tex_bank/Vtex_bank_tb $(BENCH_BUILD)/
 	@$(call partition_runs,$(BENCH_BUILD)/partition,$(BENCH_BUILD)/logs/partition,)
 
 # A1 stepping: both patches applied to a copy of the RTL, and every run with +stepping=A1
-A1_ROOT := $(BUILD)/a1
-A1_RTL := $(A1_ROOT)/rtl
-A1_PATCHES := eco/a1_bank.patch eco/a1_coalescer.patch
+# the patched copy is the one that the A1 layout rules make (eco/eco.mk)
+BENCH_A1_ROOT := $(BUILD)/a1
+BENCH_A1_RTL := $(BENCH_A1_ROOT)/rtl
 
-$(A1_ROOT)/rtl.stamp: $(BENCH_RTL) $(wildcard rtl/common/*.svh) $(A1_PATCHES)
-	rm -rf $(A1_RTL) && mkdir -p $(A1_ROOT)
-	cp -r rtl $(A1_ROOT)/
-	for patch in $(A1_PATCHES); do patch -p1 -s -d $(A1_ROOT) < $$patch || exit 1; done
-	touch $@
+a1_rtl = $(patsubst rtl/%,$(BENCH_A1_RTL)/%,$(BENCH_RTL))
 
-a1_rtl = $(patsubst rtl/%,$(A1_RTL)/%,$(BENCH_RTL))
-
-$(BENCH_BUILD)/a1/Vtex_cache_tb: $(A1_ROOT)/rtl.stamp $(BENCH_MODELS) tb/tex_cache_tb.sv
+$(BENCH_BUILD)/a1/Vtex_cache_tb: $(BENCH_A1_ROOT)/rtl.stamp $(BENCH_MODELS) tb/tex_cache_tb.sv
 	@mkdir -p $(BENCH_BUILD)
-	$(VERILATOR) $(subst -Irtl/common,-I$(A1_RTL)/common,$(VERILATOR_FLAGS)) --Mdir $(BENCH_BUILD)/a1 -o Vtex_cache_tb $(a1_rtl) $(BENCH_MODELS) \
+	$(VERILATOR) $(subst -Irtl/common,-I$(BENCH_A1_RTL)/common,$(VERILATOR_FLAGS)) --Mdir $(BENCH_BUILD)/a1 -o Vtex_cache_tb $(a1_rtl) $(BENCH_MODELS) \
 		tb/tex_cache_tb.sv > $(BENCH_BUILD)/a1.build.log 2>&1 || { tail -20 $(BENCH_BUILD)/a1.build.log; exit 1; }
 
-$(eval $(call partition_build,$(BENCH_BUILD)/partition_a1,tex_bank,$(A1_RTL)))
-$(eval $(call partition_build,$(BENCH_BUILD)/partition_a1,tex_coalescer,$(A1_RTL)))
+$(eval $(call partition_build,$(BENCH_BUILD)/partition_a1,tex_bank,$(BENCH_A1_RTL)))
+$(eval $(call partition_build,$(BENCH_BUILD)/partition_a1,tex_coalescer,$(BENCH_A1_RTL)))
 
 # the partition rules name the patched files, which exist once the copy is made
-$(A1_RTL)/%.sv: $(A1_ROOT)/rtl.stamp ;
+$(BENCH_A1_RTL)/%.sv: $(BENCH_A1_ROOT)/rtl.stamp ;
 
 .PHONY: bench-a1
 bench-a1: $(BENCH_BUILD)/a1/Vtex_cache_tb $(BENCH_BUILD)/partition_a1/tex_bank/Vtex_bank_tb \
