@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-SECTIONS = ["parasitics", "slack", "boundaries", "setup paths", "hold paths"]
+SECTIONS = ["parasitics", "slack", "boundaries", "segments", "setup paths", "hold paths"]
 NUMBER = r"(-?\d+(?:\.\d+)?(?:e[+-]?\d+)?)"
 SLACK = rf"(?:{NUMBER} ps|none)"
 
@@ -12,6 +12,12 @@ SPEF_LINE = re.compile(r"spef (\S+) design (\S*) level (\S+) at (\S+)$")
 COUNT_LINE = re.compile(r"drivers (without parasitics|with partial parasitics|without load) (\d+)$")
 SLACK_LINE = re.compile(rf"(setup|hold) wns {NUMBER} ps tns {NUMBER} ps$")
 BOUNDARY_LINE = re.compile(rf"boundary (\S+) (\S+) setup {SLACK} hold {SLACK}$")
+SEGMENT_FIELDS = ["launch", "start", "inside", "outside", "capture", "crpr", "skew", "uncertainty", "margin", "slack"]
+SEGMENT_LINE = re.compile(
+    r"segment (\S+) (\S+) (in|out) (setup|hold) (?:none|"
+    + " ".join(f"{field} {NUMBER}" for field in SEGMENT_FIELDS)
+    + r" from (\S+) to (\S+))$"
+)
 
 
 class Report:
@@ -121,6 +127,33 @@ def check_boundaries(report, lines, instances):
     report.summary["boundaries"] = {name: value for name, value in seen.items() if value}
 
 
+def check_segments(report, lines, instances):
+    seen = set()
+    for line in lines:
+        if not line.startswith("segment "):
+            continue
+        if line == "segment none":
+            seen.add("none")
+            continue
+        match = SEGMENT_LINE.match(line)
+        if not match:
+            report.fail(f"unparsed line in segments: '{line}'")
+            continue
+        instance, group, direction, check = match.groups()[:4]
+        seen.add(instance)
+        if match.group(5) is None:
+            continue
+        slack = float(match.group(14))
+        if slack < 0:
+            report.fail(f"{check} slack {slack:.2f} ps on {instance} {group} {direction}")
+    if instances:
+        for instance in instances:
+            if instance not in seen:
+                report.fail(f"no segments for {instance}")
+    elif seen != {"none"}:
+        report.fail("a level without partitions must report 'segment none'")
+
+
 def check_report(path, level, mode, corner, instances):
     report = Report(f"{mode} {corner}")
     if not path.is_file():
@@ -149,6 +182,8 @@ def check_report(path, level, mode, corner, instances):
         check_slack(report, sections["slack"])
     if "boundaries" in sections:
         check_boundaries(report, sections["boundaries"], instances)
+    if "segments" in sections:
+        check_segments(report, sections["segments"], instances)
     for name in ("setup paths", "hold paths"):
         if name in sections and not any("slack" in line for line in sections[name]):
             report.fail(f"section {name} holds no path")

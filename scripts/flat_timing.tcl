@@ -146,6 +146,158 @@ if {[llength $boundary_pins]} {
   set scope "all paths"
 }
 
+# segments of the worst crossing, per interface group and direction
+# The data path is split at the partition boundary: its cells count inside, and the top's
+# cells and the net that meets the partition pin count outside. The launch clock of a
+# register start comes from the path's clock skew, which the timer reports net of the
+# reconvergence credit and the uncertainty.
+set interface_groups {
+  tex_bank {
+    request {req_valid req_addr* req_mask* req_quad*}
+    response {resp_*}
+    fill {fill_valid fill_entry* fill_data*}
+    l2_request {l2_valid l2_addr* l2_entry*}
+    credit {req_credit l2_credit}
+    head {window_head*}
+    control {rst_n invalidate idle hit_event miss_event fill_unexpected}
+    scan {scan_*}
+  }
+  tex_coalescer {
+    request {issue_valid* issue_addr* issue_mask* issue_quad*}
+    credit {issue_credit*}
+    retire {quad_retire}
+    record {rec_*}
+    quad {req_valid req_sector* req_word* req_ready}
+    control {rst_n block idle status_*}
+    scan {scan_*}
+  }
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc clock_arrival {pin check} {
+  with_output_to_variable text {report_arrival -digits 4 $pin}
+  if {![regexp {\^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {$check eq "setup" ? $late : $early}]
+}
+
+# the clock pin of a launch register or SRAM, or the reference pin of a port's delay
+proc launch_clock_pin {start_pin} {
+  if {[get_property $start_pin is_port]} {
+    return [get_pins [lindex $::core_reference end]]
+  }
+  set cell [get_cells -of_objects $start_pin]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "input" && [lsearch -exact {CLK clk} [get_property $pin lib_pin_name]] >= 0} {
+      return $pin
+    }
+  }
+  error "no clock pin on [get_full_name $cell]"
+}
+
+proc segment_line {instance group direction check pins} {
+  set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+  set ends [find_timing_paths -through $pins -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return "segment $instance $group $direction $check none"
+  }
+  set end [lindex $ends 0]
+  set points [get_property $end points]
+  set first_arrival [get_property [lindex $points 0] arrival]
+  set last_arrival [get_property [lindex $points end] arrival]
+  set start_pin [get_property $end startpoint]
+  set launch [clock_arrival [launch_clock_pin $start_pin] $check]
+  set start [expr {$first_arrival - $launch}]
+
+  set period [ps [$end target_clk_time]]
+  set capture [ps [$end target_clk_delay]]
+  set crpr [ps [$end check_crpr]]
+  set margin [ps [$end margin]]
+  set required [ps [$end data_required_time]]
+  set target_arrival [ps [$end target_clk_arrival]]
+  if {$check eq "setup"} {
+    set uncertainty [expr {$target_arrival + $crpr - $margin - $required}]
+    set skew [expr {$launch - $capture - $crpr}]
+  } else {
+    set uncertainty [expr {$required - $target_arrival - $crpr - $margin}]
+    set skew [expr {$capture + $crpr - $launch}]
+  }
+
+  # the first and last points inside the partition
+  set first_inside ""
+  set last_inside ""
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    set name [get_full_name [get_property [lindex $points $index] pin]]
+    if {[string match $instance/* $name]} {
+      if {$first_inside eq ""} {
+        set first_inside $index
+      }
+      set last_inside $index
+    }
+  }
+  if {$first_inside eq ""} {
+    error "the path from [get_full_name $start_pin] has no point in $instance"
+  }
+  set inside_from [get_property [lindex $points $first_inside] arrival]
+  set inside_to [get_property [lindex $points $last_inside] arrival]
+  if {$direction eq "out"} {
+    set inside_from $first_arrival
+  }
+  set inside [expr {$inside_to - $inside_from}]
+  set outside [expr {$last_arrival - $first_arrival - $inside}]
+
+  # the segments must add up to the timer's own slack
+  set slack [ps [$end slack]]
+  set used [expr {$start + $inside + $outside}]
+  if {$check eq "setup"} {
+    set sum [expr {$period - $uncertainty - $margin - $used - $skew}]
+  } else {
+    set sum [expr {$used - $uncertainty - $margin - $skew}]
+  }
+  if {abs($sum - $slack) > 0.5} {
+    error [format "segments of %s %s %s %s add up to %.2f ps against a slack of %.2f ps" $instance $group $direction $check $sum $slack]
+  }
+
+  return [format "segment %s %s %s %s launch %.2f start %.2f inside %.2f outside %.2f capture %.2f crpr %.2f skew %.2f uncertainty %.2f margin %.2f slack %.2f from %s to %s" \
+    $instance $group $direction $check $launch $start $inside $outside $capture [expr {abs($crpr)}] $skew $uncertainty $margin \
+    $slack [get_full_name $start_pin] [get_full_name [get_property $end endpoint]]]
+}
+
+puts $report "section segments"
+dict for {instance name} $instances {
+  dict for {group patterns} [dict get $interface_groups $name] {
+    set group_pins {}
+    foreach pattern $patterns {
+      lappend group_pins {*}[get_pins -quiet $instance/$pattern]
+    }
+    if {[llength $group_pins] == 0} {
+      error "interface group $group matches no pin of $instance"
+    }
+    foreach direction {in out} {
+      set port_direction [expr {$direction eq "in" ? "input" : "output"}]
+      set pins {}
+      foreach pin $group_pins {
+        if {[get_property $pin direction] eq $port_direction} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins] == 0} {
+        continue
+      }
+      foreach check {setup hold} {
+        puts $report [segment_line $instance $group $direction $check $pins]
+      }
+    }
+  }
+}
+if {[dict size $instances] == 0} {
+  puts $report "segment none"
+}
+
 puts $report "section setup paths"
 puts $report $scope
 with_output_to_variable paths {report_checks {*}$through -path_delay max -group_path_count 5 -endpoint_path_count 1 \
