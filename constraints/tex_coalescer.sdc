@@ -33,33 +33,26 @@ set_input_delay {*}$core_reference -min 0 $partition_inputs
 set_output_delay {*}$core_reference -max 650 [all_outputs]
 set_output_delay {*}$core_reference -min 0 [all_outputs]
 
-# groups, from the tree on
-# Synthesis times a port with ideal clocks and unsized port buffers, and its estimate of
-# a port path runs some 100 ps over the routed one, so these delays take effect once the
-# tree is built, for the repair, the views and sign-off. Given to synthesis, they changed
-# its build of the whole coalescer (20,603 cells against 20,484).
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  # req_ready passes the top's reset gate on its way to the 400 ps output delay
-  set_output_delay {*}$core_reference -max 730 [get_ports req_ready]
-  set_output_delay {*}$core_reference -min 0 [get_ports req_ready]
+# req_ready passes the top's reset gate on its way to the 400 ps output delay
+set_output_delay {*}$core_reference -max 730 [get_ports req_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports req_ready]
 
-  # credit and retire
-  set register_inputs [get_ports {issue_credit* quad_retire}]
-  set_input_delay {*}$core_reference -max 760 $register_inputs
-  set_input_delay {*}$core_reference -min 0 $register_inputs
+# credit and retire
+set register_inputs [get_ports {issue_credit* quad_retire}]
+set_input_delay {*}$core_reference -max 760 $register_inputs
+set_input_delay {*}$core_reference -min 0 $register_inputs
 
-  # control
-  set control_inputs [get_ports {rst_n block status_clear}]
-  set_input_delay {*}$core_reference -max 740 $control_inputs
-  set_input_delay {*}$core_reference -min 0 $control_inputs
+# control
+set control_inputs [get_ports {rst_n block status_clear}]
+set_input_delay {*}$core_reference -max 740 $control_inputs
+set_input_delay {*}$core_reference -min 0 $control_inputs
 
-  # issue and record
-  set issue_outputs [get_ports {issue_valid* issue_addr* issue_mask* issue_quad* rec_*}]
-  set_output_delay {*}$core_reference -max 800 $issue_outputs
-  set_output_delay {*}$core_reference -min 0 $issue_outputs
+# issue and record
+set issue_outputs [get_ports {issue_valid* issue_addr* issue_mask* issue_quad* rec_*}]
+set_output_delay {*}$core_reference -max 800 $issue_outputs
+set_output_delay {*}$core_reference -min 0 $issue_outputs
 
-  # status
-  set status_outputs [get_ports {idle status_replay_full}]
-  set_output_delay {*}$core_reference -max 820 $status_outputs
-  set_output_delay {*}$core_reference -min 0 $status_outputs
-}
+# status
+set status_outputs [get_ports {idle status_replay_full}]
+set_output_delay {*}$core_reference -max 820 $status_outputs
+set_output_delay {*}$core_reference -min 0 $status_outputs
