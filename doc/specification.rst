@@ -707,17 +707,18 @@ top's 400 ps output delay. Those inputs need D = 450 ps and keep 650 ps, which t
 coalescer meets.
 
 The least delay is 0 on every port. Across a port between two registers, hold then rests on
-the clock to output and the least wires, 68 ps or more at FF as measured after this change,
+the clock to output and the least wires, 67 ps or more at FF as measured after this change,
 so the top's tree must clock the far register no more than about 50 ps after the near one.
 The coalescer's request inputs have no top register ahead of them, so the coalescer's flow
 holds them to S_h of hold slack.
 
-Synthesis and placement see D = 650 ps on every port, and the groups' delays apply from the
-clock tree on, where the repair, the timing views and sign-off read them. Synthesis times
-the ports with ideal clocks and unsized port buffers, and its estimate of an output path ran
-about 100 ps over the routed one (the bank's ``l2_entry`` 112 ps short at D = 810 ps by its
-estimate, 79 ps of P after routing). With the groups' delays, it chose other builds of both
-partitions, one of which lost the net that anchors the bank's A1 spare group.
+The bank's credit and events outputs take their delay from the clock tree on, where the
+repair, the timing views and sign-off read it, and see 650 ps in synthesis and placement.
+Synthesis times the ports with ideal clocks and unsized port buffers, and its estimate of an
+output path ran about 100 ps over the routed one (the bank's ``l2_entry`` 112 ps short at
+D = 810 ps by its estimate, 79 ps of P after routing). With those outputs tightened as well
+it chose another build of the bank, whose placement lost the net that anchors the A1 spare
+group. Every other group applies from synthesis on.
 
 Where the measured top side exceeds O, the top must shorten that side. These are the
 request, L2 request and L2 credit of ``u_bank3``, whose relay registers stand in the west
