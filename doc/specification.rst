@@ -654,8 +654,8 @@ by 1 to 2 ps.
    * - ``tex_bank`` ``req_credit``, ``idle``, ``hit_event``, ``miss_event``,
        ``fill_unexpected``
      - out
-     - 820
-     - 150
+     - 780
+     - 190
      - 148
      - 842
    * - ``tex_coalescer`` ``issue_*``, ``rec_*``
