@@ -20,36 +20,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # partition budgets
-# Each delay is the top's share of the cycle and the 40 ps of clock skew allowed between the
-# two sides at SS, so the bank keeps the rest less the uncertainty (the specification's
-# Partition port budgets). The least delays stay 0.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
-
-# every port
-# Inputs keep at least 130 ps of setup slack beyond their logic, the room a hold delay cell
-# beside the pin takes at SS, so they keep 650 ps outside although the top needs less.
 set partition_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core_reference -max 650 $partition_inputs
 set_input_delay {*}$core_reference -min 0 $partition_inputs
 set_output_delay {*}$core_reference -max 650 [all_outputs]
 set_output_delay {*}$core_reference -min 0 [all_outputs]
-
-# response and l2 requests
-set long_outputs [get_ports {resp_* l2_valid l2_addr* l2_entry*}]
-set_output_delay {*}$core_reference -max 810 $long_outputs
-set_output_delay {*}$core_reference -min 0 $long_outputs
-
-# request credit and events, from the tree on
-# Synthesis times a port with ideal clocks and unsized port buffers, and its estimate of an
-# output path runs some 100 ps over the routed one. With these outputs tightened as well,
-# it chose another build of the whole bank, whose placement lost the A1 anchor net, so
-# this delay takes effect once the tree is built, for the repair, the views and sign-off.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set event_outputs [get_ports {req_credit idle hit_event miss_event fill_unexpected}]
-  set_output_delay {*}$core_reference -max 780 $event_outputs
-  set_output_delay {*}$core_reference -min 0 $event_outputs
-}
 
 # A1 spends the 120 ps that A0 kept on the hit and sector-valid nets for the stall term, so
 # those paths keep nothing beyond the clock's own setup check here

@@ -411,8 +411,9 @@ Bus routes
 Clocking
 --------
 
-``core_clk`` has one tree in each partition, built to a target insertion delay of 300 ps at
-the slow corner, and a tree in the top. The top's tree starts at the ``core_clk`` pin on the
+``core_clk`` has one tree in each partition, built to a target insertion delay at the slow
+corner of 300 ps in the bank and 280 ps within 40 ps in the coalescer, whose builds gave 253
+to 301 ps with the same settings, and a tree in the top. The top's tree starts at the ``core_clk`` pin on the
 south edge below the west region. It reaches each partition's clock pin earlier than the
 top's own registers by that partition's insertion delay, as given by the partition's timing
 view, so that registers on both sides of every partition port are clocked together. With
@@ -693,153 +694,96 @@ the window because it also covers quads still in the coalescer and the banks.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every hop between two partitions passes one top register, so each partition port shares
-one cycle between the partition's side *P*, the top's side *O*, the clock skew *S* allowed
-between the registers on the two sides, and the setup uncertainty *U*:
-
-.. math::
-
-   P + O + S + U = T
-
-The partition's side is its register's clock to output and its logic up to the pin for an
-output, and its logic from the pin and its register's setup for an input. The top's side is
-the top register's clock to output and the wires, repeaters and logic up to the partition pin
-for an input, and the rest of the way to the top register with its setup for an output. The
-net that meets the partition pin counts to the top. Each partition's SDC gives its ports a
-delay D = O + S from the mean clock arrival of its own registers, so that its own flow
-closes P against T - U - D.
+Every hop between two partitions passes one top register, so each partition port has a
+full cycle shared between the partition's side and the top's side. Each partition's SDC
+gives its ports an input and an output delay equal to the top's share *O*, leaving
+*I* = T - O inside.
 
 ================= ========== ==============================================================
 Term              Value      Source
 ================= ========== ==============================================================
 T                 1,000 ps   clock period
 U                 30 ps      setup uncertainty, the specification's
-S                 40 ps      registers on the two sides of a port at SS, the top tree's skew
-                             target: 20 ps for a partition's port registers about its mean
-                             and 20 ps for the top's tree in placing that mean
-S_h               50 ps      the coalescer's registers clocked after the top's at FF, on its
-                             request inputs, which no top register drives
+t_cq              100 ps     scan flip-flop clock to output at SS, the kit's tables at
+                             about 3 fF
+t_su              30 ps      scan flip-flop setup at SS with 20 to 80 ps slews
+t_clk             60 ps      5% OCV on each side of about 600 ps of top clock insertion
+                             (estimate)
+d                 1.0 ps/um  repeated M4 wire at SS, BUFx4f about every 110 um (estimate
+                             from the kit's SS buffer tables and the platform's layer RC,
+                             0.8 ps/um on M6)
 ================= ========== ==============================================================
 
-The budgets were set from the segments that flat timing measured on the A0 layouts, the
-worst crossing of each group on every instance at SS (flat timing record in ``runs/``). The
-partitions' sides came out at 96 to 217 ps and the top's at 146 to 843 ps. The top's long
-runs cost 1.6 to 2.0 ps/um, against the 1.0 ps/um of the first estimate, which had given
-every port D = 650 ps. An output toward a long top run therefore gets a large D and keeps
-only what its register and port buffer need. The bank's inputs keep D = 650 ps, because a
-hold delay cell beside a pin takes 105 ps at SS and is placed only where the input has
-130 ps of setup slack beyond its logic, and with 700 to 760 ps the bank missed setup or hold
-by 1 to 2 ps.
+For a partition output the top's side is the wire to the top register and its setup, and
+for an input it is the top register's clock-to-output and the wire:
+
+.. math::
+
+   O \ge t_{su} + t_{clk} + d\,L_{out}, \qquad O \ge t_{cq} + t_{clk} + d\,L_{in}
+
+   I - U \ge t_{cq} + t_{int} \ \text{(outputs)}, \qquad I - U \ge t_{int} + t_{su} \ \text{(inputs)}
+
+With O = 650 ps and I = 350 ps the top may run up to 560 um of wire to a partition output
+and 490 um from a partition input, and the partition keeps 220 ps (outputs) and 290 ps
+(inputs) for its own wire between pin and flip-flop. The longest top wires in the floorplan
+are estimated below, all within the limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 8 12 12 12 12
+   :widths: 70 15 15
 
-   * - Ports
-     - Way
-     - D (ps)
-     - P (ps)
-     - Measured P (ps)
-     - Measured O (ps)
-   * - ``tex_bank`` every input (request, fill, head tag, L2 credit, control, scan)
-     - in
-     - 650
-     - 320
-     - 217
-     - 751
-   * - ``tex_bank`` ``resp_*``
-     - out
-     - 810
-     - 160
-     - 139
-     - 843
-   * - ``tex_bank`` ``l2_valid``, ``l2_addr``, ``l2_entry``
-     - out
-     - 810
-     - 160
-     - 157
-     - 843
-   * - ``tex_bank`` ``req_credit``, ``idle``, ``hit_event``, ``miss_event``,
-       ``fill_unexpected``
-     - out
-     - 780
-     - 190
-     - 148
-     - 842
-   * - ``tex_coalescer`` ``issue_*``, ``rec_*``
-     - out
-     - 800
-     - 170
-     - 160
-     - 620
-   * - ``tex_coalescer`` ``issue_credit``, ``quad_retire``
-     - in
-     - 760
-     - 210
-     - 196
-     - 675
-   * - ``tex_coalescer`` ``rst_n``, ``block``, ``status_clear``
-     - in
-     - 740
-     - 230
-     - 158
-     - 487
-   * - ``tex_coalescer`` ``idle``, ``status_replay_full``
-     - out
-     - 820
-     - 150
-     - 145
-     - 776
-   * - ``tex_coalescer`` ``req_ready``
-     - out
-     - 730
-     - 240
-     - 177
-     - 691
-   * - ``tex_coalescer`` ``req_valid``, ``req_sector``, ``req_word``
-     - in
-     - 650
-     - 320
-     - 96
-     - 404
-   * - scan of either partition
-     - in, out
-     - 650
-     - 320
-     -
-     -
+   * - Top wire
+     - Length
+     - Limit
+   * - ``u_coalescer`` issue outputs to the ``u_bank3`` relay
+     - 340 um
+     - 560 um
+   * - ``u_bank0`` event outputs to the register block in the junction
+     - 400 um
+     - 560 um
+   * - ``u_bank2`` L2 request outputs to the L2 region
+     - 300 um
+     - 560 um
+   * - fill register to the ``u_bank2`` fill inputs
+     - 300 um
+     - 490 um
+   * - reset distribution register to the ``u_bank0`` ``rst_n`` input
+     - 300 um
+     - 490 um
 
-The coalescer's request inputs see the top's own 400 ps input delay and the few micrometres
-from the pins, and ``req_ready`` passes the top's reset gate and 290 ps of wire before the
-top's 400 ps output delay. Those inputs need D = 450 ps and keep 650 ps, which the
-coalescer meets.
+Without its junction relay, ``u_bank3``'s L2 credit input would be about 500 um from the
+arbiter, beyond the 490 um limit, which is why the junction registers the L2 request bus
+and its credit like the other ``u_bank3`` buses.
 
-The least delay is 0 on every port. Across a port between two registers, hold then rests on
-the clock to output and the least wires, 67 ps or more at FF as measured after this change,
-so the top's tree must clock the far register no more than about 50 ps after the near one.
-The coalescer's request inputs have no top register ahead of them, so the coalescer's flow
-holds them to S_h of hold slack.
+Two groups of ports differ. The coalescer's request inputs see the top's 400 ps input delay
+plus the few micrometres from the pins, and its ``req_ready`` output feeds the top's AND
+gate before the 400 ps output delay. Their budgets are:
 
-The bank's credit and events outputs take their delay from the clock tree on, where the
-repair, the timing views and sign-off read it, and see 650 ps in synthesis and placement.
-Synthesis times the ports with ideal clocks and unsized port buffers, and its estimate of an
-output path ran about 100 ps over the routed one (the bank's ``l2_entry`` 112 ps short at
-D = 810 ps by its estimate, 79 ps of P after routing). With those outputs tightened as well
-it chose another build of the bank, whose placement lost the net that anchors the A1 spare
-group. Every other group applies from synthesis on.
+================================================ ============= ==============
+Ports                                            Input delay   Output delay
+================================================ ============= ==============
+``u_coalescer`` ``req_valid``, ``req_sector``,   420 ps
+``req_word``
+``u_coalescer`` ``req_ready``                                  450 ps
+every other partition port                       650 ps        650 ps
+================================================ ============= ==============
 
-Where the measured top side exceeds O, the top must shorten that side. These are the
-request, L2 request and L2 credit of ``u_bank3``, whose relay registers stand in the west
-region and not in the junction, the responses of ``u_bank1`` to ``u_bank3``, the events of
-``u_bank0`` on their way to the register block, and, by 1 to 2 ps, the fill to ``u_bank2``
-and ``req_ready``. The partition's side cannot
-give the top the difference, since a register's clock to output and its port buffer alone
-take 80 to 110 ps.
+Top-internal hops between two top registers have T - U - t_cq - t_su - t_clk = 780 ps,
+which covers the 540 um from the fill register to the ``u_bank3`` fill relay and the same
+from the ``u_bank3`` L2 relay to the L2 region. The ``u_bank3`` response relay leaves about
+610 ps for the crossbar after its 170 um to the crossbar region.
 
-Top-internal hops between two top registers have T - U - t_cq - t_su - S = 820 ps, with
-t_cq and t_su about 75 and 35 ps at SS. At the measured 1.6 to 2.0 ps/um this covers 410 to
-510 um of repeated wire, which is less than the 540 um from the fill register to the
-``u_bank3`` fill relay and from the ``u_bank3`` L2 relay to the L2 region.
+Flat timing of the routed top splits each failing crossing into its segments (see the run
+record of flat timing). The partitions' own segments stayed within 200 ps in every group,
+and the top's side overran its 650 ps where the ``u_bank3`` relays stood beside the
+coalescer and where long runs were built of small repeaters. Budgets per group that gave the
+top up to 810 ps were tried and taken back. The bank's faster response outputs then missed
+hold at the top by the routed skew, and the top's hold repair put some 700 delay cells into
+the west region's bus mouth, where the router could not finish (3,314 violations). With
+least output delays of -40 ps the partitions missed hold in their own flows instead (bank
+-25.1 ps, coalescer -17.7 ps at FF). The budgets above therefore stand, and the top's side
+is shortened: the ``u_bank3`` relays are held in the junction and the fill relay at the
+west end of the south strip (see Floorplan).
 
 Pin counts against edge lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -409,3 +409,29 @@ views, and the partitions' whole sign-off was not run, only its slack, electrica
 checks. The bank's layout changed from placement on and the coalescer's from synthesis on,
 so the A0 databases that the A1 changes start from differ from the ones in the last whole
 sign-off runs, and the coalescer's netlist needs its equivalence proof again.
+
+Budgets taken back
+------------------
+
+The group budgets were then built into the whole flow with the top's new floorplan (relays
+in the junction). Two top runs followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partitions (own flow, FF hold)
+     - Top
+   * - group budgets
+     - bank +8.0 ps, coalescer +10.6 ps
+     - about 700 hold cells in the west region's bus mouth (the bank response outputs, now
+       faster, against the routed skew); detailed routing ended with 3,314 violations
+       there, so the run stopped before extraction
+   * - group budgets, least output delay -40 ps
+     - bank -25.1 ps, coalescer -17.7 ps
+     - stopped after the tree
+
+Neither could be signed off, so the partitions' constraints went back to 650 ps on every
+port, the layouts that the last whole sign-off runs passed. The segment report and the check
+stay. The request into ``u_bank3`` is shortened by holding its relay registers in the
+junction (see the floorplan record of the closure runs).

@@ -24,48 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan and first placement"
 
-# partition ports: the top's share of the cycle and the skew allowed between the two sides,
-# by interface group (the specification's partition port budgets)
+# partition ports: every one is registered inside, and the top's register on the other side
+# has the rest of the cycle (the specification's partition budget)
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "resp_*"
-output_ns = [0.0, 0.81]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "l2_*"
-output_ns = [0.0, 0.81]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "req_*"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "fill_*"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "idle"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "*_event"
-output_ns = [0.0, 0.78]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -37,42 +37,6 @@ output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-[[timing.port]]
-name = "resp_*"
-output_ns = [0.0, 0.81]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "l2_*"
-output_ns = [0.0, 0.81]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "req_*"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "fill_*"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "idle"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "*_event"
-output_ns = [0.0, 0.78]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
 # the partition's own bench checks its ports where the top's bench cannot see them
 
 [[goal]]

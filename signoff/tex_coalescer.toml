@@ -24,62 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan and first placement"
 
-# partition ports: the top's share of the cycle and the skew allowed between the two sides,
-# by interface group (the specification's partition port budgets)
+# partition ports: every one is registered inside, and the top's register on the other side
+# has the rest of the cycle (the specification's partition budget)
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "req_ready"
-output_ns = [0.0, 0.73]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "issue_*"
-input_ns = [0.0, 0.76]
-output_ns = [0.0, 0.8]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "rec_*"
-output_ns = [0.0, 0.8]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "quad_retire"
-input_ns = [0.0, 0.76]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.74]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "block"
-input_ns = [0.0, 0.74]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "status_*"
-input_ns = [0.0, 0.74]
-output_ns = [0.0, 0.82]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "idle"
-output_ns = [0.0, 0.82]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

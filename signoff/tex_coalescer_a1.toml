@@ -38,56 +38,6 @@ output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-[[timing.port]]
-name = "req_ready"
-output_ns = [0.0, 0.73]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "issue_*"
-input_ns = [0.0, 0.76]
-output_ns = [0.0, 0.8]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "rec_*"
-output_ns = [0.0, 0.8]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "quad_retire"
-input_ns = [0.0, 0.76]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.74]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "block"
-input_ns = [0.0, 0.74]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "status_*"
-input_ns = [0.0, 0.74]
-output_ns = [0.0, 0.82]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "idle"
-output_ns = [0.0, 0.82]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
 [[goal]]
 figure = "cells_added"
 max = 1
