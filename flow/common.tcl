@@ -264,3 +264,23 @@ proc inst_center {inst} {
 proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
+
+# boxes of the floorplan, in um, from placed instances
+proc box_x1 {name} { return [lindex [inst_box $name] 0] }
+proc box_y1 {name} { return [lindex [inst_box $name] 1] }
+proc box_x2 {name} { return [lindex [inst_box $name] 2] }
+proc box_y2 {name} { return [lindex [inst_box $name] 3] }
+
+proc die_x2 {} { return [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc die_y2 {} { return [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+proc inst_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name for a floorplan box"
+  }
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}

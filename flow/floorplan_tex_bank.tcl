@@ -18,6 +18,11 @@ set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {($macro_area + $logic_area) / ($target_utilization * $core_height)}]
 set core_sites [expr {int(ceil($core_width / $site_width))}]
+# the outline is frozen, so the width from the netlist is only reported against it
+if {[info exists frozen_core_sites]} {
+  puts "floorplan: the netlist asks for [expr {int(ceil($core_width / $site_width))}] sites, the frozen core has $frozen_core_sites"
+  set core_sites $frozen_core_sites
+}
 puts "floorplan: cells [format %.1f $cell_area] um2, srams [format %.1f $macro_area] um2,\
   core [format %.2f [expr {$core_sites * $site_width}]] x [format %.2f $core_height] um"
 

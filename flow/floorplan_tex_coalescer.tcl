@@ -10,6 +10,11 @@ set logic_area [expr {$cell_area * (1.0 + $spare_share + $growth_allowance)}]
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$logic_area / ($target_utilization * $core_height)}]
 set core_sites [expr {int(ceil($core_width / $site_width))}]
+# the outline is frozen, so the width from the netlist is only reported against it
+if {[info exists frozen_core_sites]} {
+  puts "floorplan: the netlist asks for [expr {int(ceil($core_width / $site_width))}] sites, the frozen core has $frozen_core_sites"
+  set core_sites $frozen_core_sites
+}
 puts "floorplan: cells [format %.1f $cell_area] um2,\
   core [format %.2f [expr {$core_sites * $site_width}]] x [format %.2f $core_height] um"
 

@@ -25,8 +25,49 @@ source [file dirname [info script]]/ports.tcl
 buffer_ports
 join_port_regions
 
+# relays at their places
+# Each relay group's registers are spread over the box that the floorplan gives them and held
+# there through global placement, so that a bus is split where the floorplan splits it. A
+# region would pull the repair buffers of the whole bus into the box as well.
+set held_relays {}
+if {[info exists relay_places]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {patterns box} $relay_places {
+    lassign [lmap value [subst $box] {expr $value}] x1 y1 x2 y2
+    set registers {}
+    foreach pattern $patterns {
+      set matched 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+          lappend registers $inst
+          incr matched
+        }
+      }
+      if {$matched == 0} {
+        error "place: no register matches $pattern"
+      }
+    }
+    set columns [expr {max(1, int(ceil(sqrt([llength $registers] * ($x2 - $x1) / ($y2 - $y1)))))}]
+    set lines [expr {int(ceil([llength $registers] / double($columns)))}]
+    set index 0
+    foreach inst $registers {
+      set x [expr {$x1 + ($index % $columns + 0.5) * ($x2 - $x1) / $columns}]
+      set y [expr {$y1 + ($index / $columns + 0.5) * ($y2 - $y1) / $lines}]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      lappend held_relays $inst
+      incr index
+    }
+    puts "place: [llength $registers] registers of $patterns held in [format {%.1f %.1f %.1f %.1f} $x1 $y1 $x2 $y2]"
+  }
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
+foreach inst $held_relays {
+  $inst setPlacementStatus PLACED
+}
 report_stage "global placement"
 
 # spares and scan chains

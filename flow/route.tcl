@@ -33,25 +33,6 @@ close $report
 # For each region and layer, the nets whose guides cross the region's middle line are counted
 # against the tracks that the line crosses: horizontal layers at a vertical line, vertical
 # layers at a horizontal one.
-proc box_x1 {name} { return [lindex [inst_box $name] 0] }
-proc box_y1 {name} { return [lindex [inst_box $name] 1] }
-proc box_x2 {name} { return [lindex [inst_box $name] 2] }
-proc box_y2 {name} { return [lindex [inst_box $name] 3] }
-
-proc die_x2 {} { return [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-proc die_y2 {} { return [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-
-proc inst_box {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "route: no instance $name for a report region"
-  }
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-
 proc region_track_use {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

@@ -1,5 +1,7 @@
 # floorplan
 set target_utilization 0.54
+# core width of the outline frozen at RTL freeze, in sites
+set frozen_core_sites 2680
 set core_rows 422
 set core_margin 1.08
 set growth_allowance 0.10

@@ -41,6 +41,15 @@ set spare_margin 0.15
 set spare_reach 25.0
 
 # placement
+# The u_bank3 relays stand in the junction, beside the bank's pins, so that each bus's long
+# half is a full cycle of the top's own. The fill relay splits its bus from the L2 arbiter at
+# the west end of the south strip, halfway to the bank.
+set relay_places {
+  {u_bank3_response_relay.*} {[box_x2 u_bank2]+1.5 2 [box_x1 u_bank3]-1.5 58}
+  {u_bank3_request_relay.* u_bank3_credit_relay.* u_bank3_head_relay.* u_bank3_invalidate_relay.*
+    u_bank3_l2_relay.* u_bank3_l2_credit_relay.*} {[box_x2 u_bank2]+1.5 58 [box_x1 u_bank3]-1.5 [box_y2 u_bank3]-2}
+  {u_bank3_fill_relay.*} {[box_x1 u_bank2]+2 2 [box_x1 u_bank2]+60 [box_y1 u_bank2]-2}
+}
 # at 0.75 the crossbar region packed its own wiring into the gcells where the buses enter it
 set place_density 0.60
 set setup_margin 0

@@ -1,5 +1,7 @@
 # floorplan
 set target_utilization 0.50
+# core width of the outline frozen at RTL freeze, in sites
+set frozen_core_sites 747
 set core_rows 667
 set core_margin 1.08
 set growth_allowance 0.10
@@ -24,9 +26,10 @@ set max_wire_length 0
 
 # clock tree
 # insertion delay is the mean latency at the registers at the slow corner, and the top reads
-# it back from the partition's timing view
-set clock_insertion_delay 300
-set clock_insertion_tolerance 30
+# it back from the partition's timing view; the coalescer's builds gave 253 to 301 ps with the
+# same tree settings, so its stated figure is the middle of that spread
+set clock_insertion_delay 280
+set clock_insertion_tolerance 40
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
