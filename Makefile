@@ -43,11 +43,12 @@ images: layout
 	$(call draw,tex_cache,doc/images/tex_cache_small.png,480)
 
 # every level from the sources to GDS, then the whole sign-off of each level, one at a time,
-# and the project's own checks on the final views
+# the project's own checks and flat timing on the final views; every level runs, and the target fails at the end if any did
 SIGNOFF_CORES ?= 8
 signoff: layout a1
-	for level in tex_bank tex_coalescer tex_cache; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || exit 1; done
-	for level in tex_bank_a1 tex_coalescer_a1 tex_cache_a1; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || exit 1; done
-	$(MAKE) check-own OWN_STAGE=final
+	@failed=""; \
+	for level in tex_bank tex_coalescer tex_cache tex_bank_a1 tex_coalescer_a1 tex_cache_a1; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; done; \
+	$(MAKE) check-own OWN_STAGE=final || failed="$$failed own-checks"; \
+	$(MAKE) check-flat-timing || failed="$$failed flat-timing"; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
