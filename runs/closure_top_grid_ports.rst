@@ -88,3 +88,42 @@ Results
 The remaining setup miss and most of the hold miss follow the routed clock skew (132 ps at
 SS in this run against 18 ps after the tree), which the clock tree work takes on. LVS, DRC
 and the checks not listed above were not run on this layout.
+
+Relays at their places
+----------------------
+
+The placer had put the ``u_bank3`` request, L2 and credit relays beside the coalescer at
+about (65, 270) um, and the L2 arbiter in the west region, so the request bus into
+``u_bank3`` crossed the die after its relay (743 ps of the top's side in flat timing). The
+specification places these relays in the junction. They are now spread over the junction
+before global placement and held there through it, the response relay in its southern half
+beside the bank's response pins. The fill relay is held at the west end of the south strip,
+about halfway between the arbiter and the bank, which splits the fill bus into two hops of
+some 300 um. A region was not used, because repair buffers join their cell's region, which
+had pinned long buses to one end in an earlier floorplan.
+
+The other empty areas serve no failing path. The band above ``u_bank3`` and the ring region
+hold only what reaches the ring pins, the L2 region holds the cells at the L2 pins, and the
+scan-enable tree's buffers and the port cells stand where their sinks and pins are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, the flow's own timing
+     - Relays free (8773abe)
+     - Relays held (868df0a)
+   * - detailed placement, setup at SS
+     - -33.1 ps
+     - +48.3 ps (with the budgeted partitions), -197.1 ps (on a reset path, repaired before the tree)
+   * - routed, setup at SS
+     - -42.4 ps, ``u_bank3_fill_relay``
+     - +0.3 ps
+   * - routed, hold at FF
+     - -6.5 ps
+     - +5.6 ps
+   * - routed register skew at SS
+     - 132.4 ps
+     - 76.7 ps
+   * - router violations
+     - 0
+     - 0
