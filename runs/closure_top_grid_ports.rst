@@ -114,7 +114,7 @@ scan-enable tree's buffers and the port cells stand where their sinks and pins a
      - Relays held (868df0a)
    * - detailed placement, setup at SS
      - -33.1 ps
-     - +48.3 ps (with the budgeted partitions), -197.1 ps (on a reset path, repaired before the tree)
+     - -197.1 ps, from the ``u_bank3`` L2 relay to the arbiter (+52.0 ps once repaired before the tree)
    * - routed, setup at SS
      - -42.4 ps, ``u_bank3_fill_relay``
      - +0.3 ps
