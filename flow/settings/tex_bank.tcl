@@ -47,6 +47,10 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set clock_balance_limit 10
+# stage delay of the smallest tree buffer at the slow corner, for the first estimate of a padding
+set clock_buffer_delay 34
+set clock_size_ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set cts_max_skew 30
 
 # repair after the tree

@@ -28,7 +28,7 @@ set least_response_opening 27.0
 set pin_layers_vertical_edges {M4 M6}
 set pin_layers_horizontal_edges {M5}
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set top_layer M7
 
 # scan and spares
@@ -46,17 +46,57 @@ set max_wire_length 150
 
 # clock tree
 # The top's tree reaches each partition's clock pin earlier than the top's own registers by
-# the insertion delay in that partition's timing view, which the tree builder reads. Its own
-# insertion delay comes from registers some 600 um from the clock pin, and it came out
-# between 556 and 682 ps over the floorplan runs of the 442 um outline.
-set clock_insertion_delay 620
-set clock_insertion_tolerance 70
+# the insertion delay in that partition's timing view. Its own insertion delay is the trunk
+# to the farthest tap, about 540 um and eleven stages east of the pin, and the gated trees of
+# a region below it.
+set clock_insertion_delay 580
+set clock_insertion_tolerance 60
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set clock_balance_limit 10
+# stage delay of the smallest tree buffer at the slow corner, for the first estimate of a padding
+set clock_buffer_delay 34
+set clock_size_ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set cts_max_skew 40
+# Whole padding buffers leave two branches up to a 34 ps stage apart, and the gated trees of
+# one tap spread by up to 30 ps, so the tree may leave 65 ps by the estimate.
+set clock_tree_skew_limit 65
+
+# trunk from the clock pin: up the west region's logic strip, and east along the south strip
+# to the junction and the band
+set clock_trunk_port core_clk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_span 120
+set clock_trunk {
+  spine_south  root         {[expr {[box_x1 u_bank1] - $west_region / 2}] [expr {[box_y1 u_coalescer] / 2}]}
+  spine_middle spine_south  {[expr {[box_x1 u_bank1] - $west_region / 2}] [expr {([box_y1 u_coalescer] + [box_y2 u_coalescer]) / 2}]}
+  spine_north  spine_middle {[expr {[box_x1 u_bank1] - $west_region / 2}] [box_y2 u_coalescer]}
+  strip        root         {[expr {([box_x1 u_bank2] + [box_x2 u_bank2]) / 2}] [expr {[box_y1 u_bank2] / 2}]}
+  junction     strip        {[expr {([box_x2 u_bank2] + [box_x1 u_bank3]) / 2}] [expr {[box_y1 u_bank2] / 2}]}
+  band         junction     {[expr {([box_x2 u_bank2] + [box_x1 u_bank3]) / 2}] [expr {([box_y2 u_bank3] + 0.3 * [die_y2]) / 2}]}
+}
+# The partitions must be clocked their own insertion delay ahead of the top's registers, so
+# each takes its pin's branch from the earliest node that reaches it without a detour.
+set clock_partition_nodes {
+  u_bank2     spine_south
+  u_coalescer spine_south
+  u_bank1     spine_middle
+  u_bank0     spine_middle
+  u_bank3     junction
+}
+# one tap for each region, fed from a trunk node; a sink goes to the first region that holds it
+set clock_taps {
+  crossbar_south root         {0 0 [box_x1 u_bank2] [expr {[box_y1 u_coalescer] / 2}]}
+  crossbar_north spine_south  {0 [expr {[box_y1 u_coalescer] / 2}] [box_x1 u_bank2] [box_y1 u_coalescer]}
+  west           spine_middle {0 [box_y1 u_coalescer] [box_x1 u_bank1] [box_y2 u_coalescer]}
+  north          spine_north  {0 [box_y2 u_coalescer] [box_x2 u_bank0] [die_y2]}
+  south_strip    strip        {[box_x1 u_bank2] 0 [box_x2 u_bank2] [box_y1 u_bank2]}
+  junction       junction     {[box_x2 u_bank2] 0 [box_x1 u_bank3] [die_y2]}
+  east           band         {[box_x1 u_bank3] 0 [die_x2] [die_y2]}
+}
 
 # repair after the tree
 set cts_setup_margin 0
