@@ -344,16 +344,80 @@ Bus routes
 Clocking
 --------
 
-``core_clk`` has one tree in each partition, built to a target insertion delay of 300 ps at
-the slow corner, and a tree in the top. The top's tree starts at the ``core_clk`` pin on the
-south edge below the west region. It reaches each partition's clock pin earlier than the
-top's own registers by that partition's insertion delay, as given by the partition's timing
-view, so that registers on both sides of every partition port are clocked together. With
-the farthest top registers in the L2 region some 600 um from the pin, the top's insertion
-is stated as 620 ps with 70 ps either way, the spread that the floorplan runs of the 442 um
-outline gave (556 to 682 ps). Registers on the block's ports are held within the sign-off skew bar
-of their mean arrival. The SRAM clock pins are part of their bank's register tree, not of a
-separate macro tree.
+``core_clk`` has one tree in each partition and one in the top. A partition's tree is built
+by the tree builder from the partition's clock pin, with the SRAM clock pins hung on it
+afterwards, each through a buffer of its own, so that every SRAM is clocked at least 30 ps
+ahead of the registers' mean. Each group of registers below a clock cell is then brought to
+within 10 ps of the mean by clocking the cell a stage earlier or a buffer later, or by its
+size.
+
+The top's tree is laid out from the floorplan. Its root buffer stands at the ``core_clk`` pin
+on the south edge below the west region, and two trunks leave it: a spine north through the
+crossbar and west regions at 8 um from the banks' west edge, and a branch east along the
+south strip, up the junction and along the band. Each branch runs as an L clear of the
+partitions, with a BUFx16f buffer at least every 120 um and one at every node that feeds more
+than two branches. The trunk's nets have a non-default rule of double width and triple
+spacing, and the top's clock nets are routed on M5 to M7.
+
+.. list-table:: trunk nodes and taps of the top
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Node or tap
+     - Fed from
+     - Serves
+   * - spine south, middle and north
+     - root, then each other
+     - crossbar region north half, west region, open area and L2 region
+   * - strip, junction, band
+     - root, then each other
+     - south strip, junction, band and ring region
+   * - one tap for a region's registers and one for its clock gates
+     - the node of the region
+     - the region's sinks, the tree builder's tree below the tap
+   * - one branch for each partition pin
+     - ``u_bank2`` and ``u_coalescer`` from spine south, ``u_bank0`` and ``u_bank1`` from
+       spine middle, ``u_bank3`` from the junction
+     - the partition's ``core_clk`` pin
+
+Each tap's registers are brought to the mean of the latest tap by whole buffers ahead of the
+tap and then by sizes, and each partition's pin to that mean less the partition's insertion
+delay, read from the earliest-to-latest clock tree path of its slow timing view at the slew
+at its pin. A region's clock gates have their own tap because the gated trees below them come
+after the gates, so the two taps are padded apart.
+
+.. list-table:: clock tree targets at SS
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Target
+     - Value
+     - Source
+   * - bank insertion delay
+     - 300 ps, within 30 ps
+     - the bank's register mean, read back by the top from the bank's view
+   * - bank register skew
+     - 30 ps after routing
+     - the tree stage stops above it
+   * - top insertion delay
+     - 580 ps, within 60 ps
+     - trunk to the farthest tap (about 540 um and eleven stages at about 33 ps) and a
+       region's gated tree below it (about 220 ps)
+   * - top register skew
+     - 40 ps after routing
+     - the share of the period that the bus paths between regions can give up
+   * - top skew after the tree
+     - 65 ps
+     - whole padding buffers leave two taps up to a 34 ps stage apart, and the gated trees
+       of one tap spread by up to 30 ps
+
+Insertion delay is the mean latency at the registers and skew their spread, both midway
+between the early and the late arrival. The clock tree stage stops when the insertion delay
+leaves its range or the skew after the tree exceeds its limit. Routing makes the spine's
+branches 55 to 65 ps later than the placement estimate, because the buses of the crossbar and
+west regions cross and flank its nets, so the routed top misses its 40 ps (see *Top clock
+tree*, Fix). Registers on the block's ports are held within the
+sign-off skew bar of their mean arrival.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and drives only the ring node in the ring
 region, from its pin on the south edge of that region. In the scan shift mode both clocks
