@@ -81,4 +81,6 @@ The insertion delay now lies within 300 ps and 30 ps. The skew meets the 30 ps t
 the tree but not after routing, which adds 8 to 12 ps, so the bank's row stays open.
 Two routings of the same tree gave 41.4 and 37.4 ps and a hold slack of +2.8 and -3.2 ps at
 FF, so the router does not repeat itself exactly. The hold miss is in the flow's own report
-and needs the sign-off run of the bank to confirm or clear it.
+only: ``signoff run signoff/tex_bank.toml --only clocks,slack`` on the last layout passed both
+groups, with setup +62.9 ps and hold +3.8 ps. The bank's GDS was not rebuilt, and its other
+sign-off checks were not run on this layout.
