@@ -196,6 +196,14 @@ against a crossbar register's clock pin:
    fail removal/shift/SS: -0.065404 ns (at least 0), ring_rst_n to u_ring_reset_sync.stage2_q$_DFF_PN0_/RESETN
    fail hold/shift/SS: -0.027457 ns (at least 0), scan_in[20] to spare_20_flop/SI; 2 of 18788 endpoints miss
 
+The clocks group, which passed on the A0 tree, now fails on the port registers, since the
+L2 region's port registers hang below the spine and came late with it:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 1750 s
+   fail port_skew/func/SS/core_clk: 0.058862 ns (at most 0.05), u_l2_arbiter.fill_data[8]$_DFF_P_/CLK at 0.6418, mean 0.5829; 259 of 823 port registers over
+
 What is left is the spine's corridor. Its nets cannot leave the crossbar and west regions,
 since the partitions block M1 to M6 everywhere else on the way north, and balancing for the
 growth before routing misleads the repairs that run on the estimate. Routing the spine
