@@ -200,6 +200,94 @@ before the clock tree and routing, and are left blank.
      - 0
      - 10,591.3 (82,708 cells)
      - `closure_top_grid_ports.rst`_
+   * - top clock tree, floorplan trunk (not adopted)
+     - a429b1c
+     - tex_cache
+     - GDS, sign-off clocks and slack
+     - +34.1 (sign-off)
+     - 0
+     - -24.6 func FF (sign-off)
+     -
+     - 0
+     -
+     - `clock_tree_top.rst`_
+   * - bank clock tree, balance after the SRAM hookup (not adopted)
+     - a429b1c
+     - tex_bank
+     - GDS, sign-off clocks and slack
+     - +62.9 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     -
+     - `clock_tree_bank.rst`_
+   * - partition budgets by interface group (taken back)
+     - 2c2b5d9
+     - tex_bank, tex_coalescer
+     - GDS, sign-off slack, electrical, sdc
+     - +59.4, +31.6 (sign-off)
+     - 0
+     - +10.9, +1.8 (sign-off)
+     - 0
+     - 0
+     -
+     - `flat_timing.rst`_
+   * - top with the relays held and the stock tree
+     - 868df0a
+     - tex_cache
+     - GDS
+     - +0.3 (flow)
+     - 0
+     - +5.6 FF (flow)
+     - 7 tracks
+     - 0
+     - 10,426.4 (80,974 cells)
+     - `closure_top_grid_ports.rst`_
+   * - A1 bank change, metal only
+     - 3d9d4bf
+     - tex_bank_a1
+     - GDS, views, sign-off equiv, rtl, frozen, routing, slack, electrical
+     - +65.3 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     -
+     - 0
+     - 2 spare gates
+     - `eco_a1_bank.rst`_
+   * - A1 coalescer change, metal only
+     - 8defc7c
+     - tex_coalescer_a1
+     - GDS, views, sign-off equiv, rtl, frozen, routing, slack, electrical
+     - +35.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     -
+     - 0
+     - 11 spare gates
+     - `eco_a1_coalescer.rst`_
+   * - A1 top, A0's own layout with the A1 partitions
+     - 481cb80
+     - tex_cache_a1
+     - merged GDS, sign-off equiv and rtl
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_a1_top.rst`_
+   * - mutant survivors, partition benches
+     - 0701ff2
+     - every level
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -209,3 +297,10 @@ before the clock tree and routing, and are left blank.
 .. _layout_top_placement_fix.rst: layout_top_placement_fix.rst
 .. _layout_top_floorplan.rst: layout_top_floorplan.rst
 .. _closure_top_grid_ports.rst: closure_top_grid_ports.rst
+.. _clock_tree_top.rst: clock_tree_top.rst
+.. _clock_tree_bank.rst: clock_tree_bank.rst
+.. _flat_timing.rst: flat_timing.rst
+.. _eco_a1_bank.rst: eco_a1_bank.rst
+.. _eco_a1_coalescer.rst: eco_a1_coalescer.rst
+.. _eco_a1_top.rst: eco_a1_top.rst
+.. _mutants.rst: mutants.rst
