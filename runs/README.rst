@@ -288,6 +288,17 @@ before the clock tree and routing, and are left blank.
      -
      -
      - `mutants.rst`_
+   * - release 1.0, make signoff on a clean checkout
+     - 756d05d
+     - all six configurations
+     - GDS, whole sign-off runs: A0 partitions PASS, the rest OPEN
+     - top -5.2, A1 top -43.3 (sign-off)
+     - -6.4 (top)
+     - top +7.5 func FF, -14.4 shift SS (sign-off)
+     - 7 tracks
+     - 0
+     - 10,426.4 (80,974 cells, top)
+     - `closure_top_grid_ports.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
