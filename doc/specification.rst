@@ -585,6 +585,11 @@ only from spares, with placement and every layer below M1 unchanged:
    a write of 1. A0 already carries its path: the ``status_replay_full`` output register
    (holding 0), its top register, the STATUS bit that reads 0, and the ``status_clear``
    input register. The change is a spare flip-flop with about three gates in front of it.
+   Synthesis removes the A0 clear register, which nothing reads, so the A1 change takes a
+   spare flip-flop for it, and the A0 coalescer's timing view gives ``status_clear`` no arc.
+   The top's layout constraints therefore hold the net from its register to that pin within
+   the partition's outside budget of 650 ps (Partition port budgets); release 1.0 left it
+   untimed, and the A1 top missed setup on it by 43.3 ps at SS.
 
 Each change is proved equal to the patched RTL and signed off again with the same limits.
 An XOR of every layer below M1 against the A0 GDS must be empty.

@@ -187,12 +187,40 @@ proc add_shift_hold_cells {} {
   }
   unset_dont_use $hold_cells
   set added 0
-  foreach port [get_ports $shift_hold_ports] {
-    set cell [insert_buffer -buffer_cell $port_hold_cell -net [get_nets [[port_net $port] getName]] \
-      -location [port_place $port] -buffer_name port_shift_hold -net_name port_shift_hold]
-    join_port_region [[ord::get_db_block] findInst [get_full_name $cell]] {*}[port_place $port]
-    set_dont_touch $cell
-    incr added
+  # each port with the number of cells in series that it gets
+  foreach {name count} $shift_hold_ports {
+    set port [get_ports $name]
+    for {set cell_count 0} {$cell_count < $count} {incr cell_count} {
+      set cell [insert_buffer -buffer_cell $port_hold_cell -net [get_nets [[port_net $port] getName]] \
+        -location [port_place $port] -buffer_name port_shift_hold -net_name port_shift_hold]
+      join_port_region [[ord::get_db_block] findInst [get_full_name $cell]] {*}[port_place $port]
+      set_dont_touch $cell
+      incr added
+    }
+  }
+  # an input that also reaches an output port in the functional mode has no setup to spare for
+  # a cell at the port, so its shift-mode cell goes in front of the named load pins alone, one
+  # cell for each net that feeds them
+  if {[info exists ::shift_hold_loads]} {
+    foreach {port pattern} $::shift_hold_loads {
+      set nets {}
+      foreach pin [get_pins $pattern] {
+        dict lappend nets [get_full_name [get_net -of_objects $pin]] $pin
+      }
+      if {[dict size $nets] == 0} {
+        error "ports: no pins match $pattern, the shift-mode loads of $port"
+      }
+      dict for {net pins} $nets {
+        set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set cell [insert_buffer -buffer_cell $port_hold_cell -load_pins $pins \
+          -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+          -buffer_name load_shift_hold -net_name load_shift_hold]
+        set_dont_touch $cell
+        puts "ports: delay cell [get_full_name $cell] for $port in front of [llength $pins] pins of $net"
+        incr added
+      }
+    }
   }
   set_dont_use $hold_cells
   estimate_parasitics -placement

@@ -82,15 +82,27 @@ set port_cell_inset 1.0
 set partition_masters {tex_bank tex_coalescer}
 # In the shift mode scan_in[20] missed hold by 73 ps and ring_rst_n, which reaches the ring
 # registers' resets directly there, missed removal by 65 ps at SS. The flow's constraints cut
-# both, so each gets a delay cell.
-set shift_hold_ports {scan_in[20] scan_in[21] scan_in[22] ring_rst_n}
+# both, so each gets a delay cell. With one cell each, scan_in[20] into its first flop still
+# missed hold by 3.1 ps and ring_rst_n missed removal by 0.9 ps at FF in the shift mode (the
+# layout with the status_clear budget), so those two get a second cell in series.
+set shift_hold_ports {scan_in[20] 2 scan_in[21] 1 scan_in[22] 1 ring_rst_n 2}
+# core_rst_n missed removal at its synchronizer by 14.4 ps at SS in the shift mode (release run
+# of 756d05d), but it also gates l2_req_valid within 450 ps in the functional mode, which a cell
+# at the port would break, so its delay cell stands in front of the synchronizer's reset pins
+set shift_hold_loads {core_rst_n {u_core_reset_sync.stage*/RESETN}}
 # a delay cell goes only on an input with this much setup slack, the cell's 105 ps at SS and a margin
 set port_hold_setup_reserve 130
 
 # global and detailed route
 set route_adjustments {M2 0.3 M3 0.15 M4-M7 0.1}
-set route_setup_margin 0
-set route_overflow_limit 10
+# The router's extraction read setup 5.5 ps better than sign-off's on the L2 fill inputs
+# (+0.3 against -5.2 ps at SS, release run of 756d05d), so repair on the global routes keeps
+# a margin of twice that.
+set route_setup_margin 10
+# After the status_clear budget moved the placement, global routing stalled with 54 gcell
+# edges each one track over, scattered over the crossbar region (7 in the release run of
+# 756d05d); detailed routing takes those, and its violations are judged after fill.
+set route_overflow_limit 60
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
   crossbar {0 0 [box_x1 u_bank2] [box_y1 u_coalescer]}
