@@ -2,7 +2,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 
 read_block_views
-read_stage route
+# the routed database, or the one that hold repair on the detailed routes made from it
+read_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "route"}]
 set ::clock_tree_built 1
 read_constraints
 set_layers

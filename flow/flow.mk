@@ -93,7 +93,11 @@ final_gds = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD
 late_inputs = $(call level_sdcs,$(1)) flow/common.tcl flow/reports.tcl flow/ports.tcl flow/settings/$(1).tcl $(call partition_view_libs,$(1))
 cts_inputs = $(BUILD)/$(1)/place/$(1).odb flow/cts.tcl $(call late_inputs,$(1)) $(call final_lefs,$(1))
 route_inputs = $(BUILD)/$(1)/cts/$(1).odb flow/route.tcl $(call late_inputs,$(1))
-finish_inputs = $(BUILD)/$(1)/route/$(1).odb flow/finish.tcl $(call late_inputs,$(1))
+# the levels whose routed database gets hold repair on its detailed routes before it is finished
+HOLD_ECO_LEVELS := tex_cache
+routed_stage = $(if $(filter $(1),$(HOLD_ECO_LEVELS)),eco,route)
+eco_inputs = $(BUILD)/$(1)/route/$(1).odb flow/extract.tcl flow/hold_eco.tcl $(call late_inputs,$(1))
+finish_inputs = $(BUILD)/$(1)/$(call routed_stage,$(1))/$(1).odb flow/finish.tcl $(call late_inputs,$(1))
 gds_inputs = $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call final_lefs,$(1)) $(call final_gds,$(1))
 views_inputs = $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef flow/views.tcl flow/common.tcl \
 	flow/settings/$(1).tcl $(call level_sdcs,$(1))
@@ -119,11 +123,21 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha256
 		> $(BUILD)/$(1)/route/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/route/$(1).log; exit 1; }
 	@cat $(BUILD)/$(1)/route/timing.txt $(BUILD)/$(1)/route/track_use.txt
 
+$(BUILD)/$(1)/eco/inputs.sha256: $(call eco_inputs,$(1)) FORCE
+	@$$(call stamp,$$@,$(call eco_inputs,$(1)))
+
+$(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha256
+	$(call late_environment,$(1),eco) $$(LAYOUT_TOOL) flow/extract.tcl \
+		> $(BUILD)/$(1)/eco/extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/eco/extract.log; exit 1; }
+	$(call late_environment,$(1),eco) $$(call route_tool,$(1)) flow/hold_eco.tcl \
+		> $(BUILD)/$(1)/eco/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/eco/$(1).log; exit 1; }
+	@cat $(BUILD)/$(1)/eco/timing.txt
+
 $(BUILD)/$(1)/final/inputs.sha256: $(call finish_inputs,$(1)) FORCE
 	@$$(call stamp,$$@,$(call finish_inputs,$(1)))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha256
-	$(call late_environment,$(1),final) $$(LAYOUT_TOOL) flow/finish.tcl \
+	$(call late_environment,$(1),final) ROUTED_STAGE=$(call routed_stage,$(1)) $$(LAYOUT_TOOL) flow/finish.tcl \
 		> $(BUILD)/$(1)/final/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/final/$(1).log; exit 1; }
 	@cat $(BUILD)/$(1)/final/timing.txt
 

@@ -103,6 +103,11 @@ set route_setup_margin 10
 # edges each one track over, scattered over the crossbar region (7 in the release run of
 # 756d05d); detailed routing takes those, and its violations are judged after fill.
 set route_overflow_limit 60
+# Detailed routing of the clock nets took one scan path from +23.1 ps of hold at SS on the
+# global routes to -0.1 ps, so hold is repaired once more on the detailed routes. At a margin
+# of 10 ps that repair found 216 endpoints and put in 1,881 cells, whose routing failed; the
+# margin covers the few picoseconds between the flow's extraction and sign-off's.
+set eco_hold_margin 4
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
   crossbar {0 0 [box_x1 u_bank2] [box_y1 u_coalescer]}

@@ -1,0 +1,99 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reports.tcl
+
+# Hold repair on the detailed routes
+# Repair on the global routes leaves hold with its margin, but the detailed routes of the clock
+# nets move the leaves' arrivals by up to some 20 ps, so a few paths end below 0. This stage
+# reads the routed database and the parasitics that the extraction session wrote from it,
+# inserts delay cells where hold falls short of the margin, and routes only the nets whose pins
+# changed. Every other cell is locked while the new ones are legalized.
+
+read_block_views
+read_stage route
+set ::clock_tree_built 1
+read_constraints
+set_layers
+
+set block [ord::get_db_block]
+file mkdir $stage_dir
+file delete $stage_dir/timing.txt
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
+report_stage "routed, extracted"
+
+# cells before the change, with their masters, places and placement status
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_setup_margin
+set_dont_use $hold_cells
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# the nets of every new, resized or moved cell lose their wires and are routed again
+set changed {}
+set added 0
+set altered 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr altered
+  } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+puts "hold eco: $added cells added, $altered resized or moved, [dict size $changed] nets routed again"
+
+# fill and supplies
+filler_placement $fill_cells
+connect_supplies
+check_placement
+
+detailed_route -check_only -output_drc $stage_dir/drc.rpt
+set violations [count_violations $stage_dir/drc.rpt]
+set report [open $stage_dir/timing.txt a]
+puts $report "hold eco: $added cells added, $altered resized or moved, [dict size $changed] nets routed again"
+puts $report "router violations after fill: $violations"
+close $report
+puts "hold eco: $violations router violations after fill"
+
+report_figures
+save_stage
