@@ -43,12 +43,16 @@ images: layout
 	$(call draw,tex_cache,doc/images/tex_cache_small.png,480)
 
 # every level from the sources to GDS, then the whole sign-off of each level, one at a time,
-# the project's own checks and flat timing on the final views; every level runs, and the target fails at the end if any did
+# the project's own checks and flat timing on the final views of both steppings; every level runs, and the target fails at the end if any did
 SIGNOFF_CORES ?= 8
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, for a release run
+SIGNOFF_RECORD ?=
 signoff: layout a1
 	@failed=""; \
 	for level in tex_bank tex_coalescer tex_cache tex_bank_a1 tex_coalescer_a1 tex_cache_a1; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; done; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; done; \
 	$(MAKE) check-own OWN_STAGE=final || failed="$$failed own-checks"; \
+	$(MAKE) check-own OWN_STAGE=final OWN_STEP=_a1 || failed="$$failed own-checks-a1"; \
 	$(MAKE) check-flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) check-flat-timing FLAT_STEP=_a1 || failed="$$failed flat-timing-a1"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"

@@ -28,8 +28,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival core_clk]
-set ring_reference [at_mean_arrival ring_clk]
+# Flat timing reads the partitions as netlists, whose registers would then count into the mean
+# arrival and move the reference some 100 ps early; it names the reference pins that the
+# block's own timing chose instead, so that the ports keep the budgets of the block.
+if {[info exists ::block_reference_pins]} {
+  set core_reference [list -clock core_clk -reference_pin [get_pins [dict get $::block_reference_pins core_clk]]]
+  set ring_reference [list -clock ring_clk -reference_pin [get_pins [dict get $::block_reference_pins ring_clk]]]
+} else {
+  set core_reference [at_mean_arrival core_clk]
+  set ring_reference [at_mean_arrival ring_clk]
+}
 
 # scan chains by clock, chain 22 in the ring domain
 set core_scan_in {}

@@ -82,7 +82,7 @@ a1_top_final := $(call a1_final,tex_cache)
 a1_partition_lefs := $(foreach p,$(A1_PARTITIONS),$(call a1_final,$(p))/$(p).lef)
 a1_partition_gds := $(foreach p,$(A1_PARTITIONS),$(call a1_final,$(p))/$(p).gds)
 
-$(foreach file,def v spef,$(a1_top_final)/tex_cache.$(file)): $(a1_top_final)/tex_cache.%: $(BUILD)/tex_cache/final/tex_cache.%
+$(foreach file,def v spef odb sdc,$(a1_top_final)/tex_cache.$(file)): $(a1_top_final)/tex_cache.%: $(BUILD)/tex_cache/final/tex_cache.%
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -102,7 +102,7 @@ check-xor-tex_cache: $(a1_top_final)/tex_cache.gds $(BUILD)/tex_cache/final/tex_
 	@tail -n 1 $(a1_top_final)/xor.txt
 
 .PHONY: a1-tex_cache check-xor-tex_cache
-a1-tex_cache: $(foreach file,def v spef gds,$(a1_top_final)/tex_cache.$(file)) check-xor-tex_cache
+a1-tex_cache: $(foreach file,def v spef odb sdc gds,$(a1_top_final)/tex_cache.$(file)) check-xor-tex_cache
 
 a1: $(addprefix a1-,$(A1_PARTITIONS)) a1-tex_cache
 

@@ -169,6 +169,10 @@ def check_report(path, level, mode, corner, instances):
         report.fail("no list of partition instances")
     elif partitions.split() != expected.split():
         report.fail(f"'{partitions}' where '{expected}' was expected")
+    # with partitions read as netlists, the port delays must count from the block's own
+    # reference registers, which the report names
+    if instances and not any(line.startswith("reference ") for line in lines):
+        report.fail("no reference pin of the block's clocks")
     sections, repeated = split_sections(lines)
     if sections is None:
         report.fail(f"section {repeated} appears twice")

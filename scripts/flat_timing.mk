@@ -8,9 +8,11 @@ endif
 
 # the top by default, and a partition by itself with FLAT_LEVEL=tex_bank or tex_coalescer
 FLAT_LEVEL ?= tex_cache
+# the stepping: empty for A0, _a1 for the A1 layouts
+FLAT_STEP ?=
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_BUILD = $(BUILD)/flat_timing/$(FLAT_LEVEL)
+FLAT_BUILD = $(BUILD)/flat_timing/$(FLAT_LEVEL)$(FLAT_STEP)
 flat_partitions_tex_cache := tex_bank tex_coalescer
 flat_instances_tex_cache := u_bank0 u_bank1 u_bank2 u_bank3 u_coalescer
 
@@ -20,7 +22,7 @@ check-flat-timing: scripts/flat_timing.tcl scripts/check_flat_timing.py
 	@mkdir -p $(FLAT_BUILD)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		session=$(FLAT_BUILD)/$${mode}_$${corner}; rm -f $$session.rpt; \
-		LEVEL=$(FLAT_LEVEL) FLAT_MODE=$$mode CORNERS=$$corner FLAT_PARTITIONS="$(flat_partitions_$(FLAT_LEVEL))" \
+		LEVEL=$(FLAT_LEVEL) FLAT_STEP=$(FLAT_STEP) FLAT_MODE=$$mode CORNERS=$$corner FLAT_PARTITIONS="$(flat_partitions_$(FLAT_LEVEL))" \
 			BUILD_DIR=$(BUILD) STAGE_DIR=$(FLAT_BUILD) $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $$session.log 2>&1 \
 			|| { echo "flat timing $$mode $$corner stopped:"; tail -n 5 $$session.log; }; \
 	done; done

@@ -7,14 +7,15 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-# final netlists, partitions first
+# final netlists, partitions first; FLAT_STEP names a stepping's build folders (_a1)
+set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : ""}]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
 set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : ""}]
 foreach name [concat $partitions $level] {
-  read_verilog $::env(BUILD_DIR)/$name/final/$name.v
+  read_verilog $::env(BUILD_DIR)/$name$step/final/$name.v
 }
 link_design -hier $level
 
@@ -56,11 +57,11 @@ proc spef_design {file} {
 }
 
 set spef_lines {}
-set spef $::env(BUILD_DIR)/$level/final/$level.spef
+set spef $::env(BUILD_DIR)/$level$step/final/$level.spef
 read_spef $spef
 lappend spef_lines "spef $spef design [spef_design $spef] level $level at top"
 dict for {instance name} $instances {
-  set spef $::env(BUILD_DIR)/$name/final/$name.spef
+  set spef $::env(BUILD_DIR)/$name$step/final/$name.spef
   read_spef -path $instance $spef
   lappend spef_lines "spef $spef design [spef_design $spef] level $name at $instance"
 }
@@ -96,12 +97,37 @@ foreach line [split $annotation \n] {
 
 # constraints of the mode, on the propagated clocks of the finished trees
 set ::clock_tree_built 1
+# The port delays count from the register that the level's own timing took as its mean clock
+# arrival, read from the constraints that the layout flow wrote with the final layout. Flat,
+# the partitions' registers would count into the mean too.
+if {$partitions ne ""} {
+  set written $::env(BUILD_DIR)/$level$step/final/$level.sdc
+  set channel [open $written]
+  set block_reference_pins {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      if {[dict exists $block_reference_pins $clock] && [dict get $block_reference_pins $clock] ne $pin} {
+        error "$written gives $clock two reference pins, [dict get $block_reference_pins $clock] and $pin"
+      }
+      dict set block_reference_pins $clock $pin
+    }
+  }
+  close $channel
+  foreach clock [dict keys $block_reference_pins] {
+    puts "reference $clock [dict get $block_reference_pins $clock], from $written"
+  }
+}
 read_sdc [file dirname [info script]]/../constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 set report [open $stage_dir/${mode}_$corner.rpt w]
 puts $report "flat timing $level mode $mode corner $corner"
 puts $report "partitions [expr {[dict size $instances] ? [join [dict keys $instances]] : "none"}]"
+if {[info exists block_reference_pins]} {
+  dict for {clock pin} $block_reference_pins {
+    puts $report "reference $clock $pin"
+  }
+}
 
 puts $report "section parasitics"
 foreach line $spef_lines {
@@ -309,6 +335,14 @@ puts $report $scope
 with_output_to_variable paths {report_checks {*}$through -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -fields {capacitance slew fanout} -digits 2}
 puts $report $paths
+
+# the worst paths anywhere, which may lie inside one level and pass no partition pin
+puts $report "section worst paths"
+foreach delay {max min} {
+  with_output_to_variable paths {report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+    -fields {capacitance slew fanout} -digits 2}
+  puts $report $paths
+}
 
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report

@@ -7,7 +7,9 @@ ifndef LAYOUT_TOOL
 include tools/layout.mk
 endif
 
-OWN_BUILD = $(BUILD)/own_checks
+# the stepping: empty for A0, _a1 for the A1 layouts, which stand in build/LEVEL_a1/final
+OWN_STEP ?=
+OWN_BUILD = $(BUILD)/own_checks$(OWN_STEP)
 OWN_LEVELS := tex_bank tex_coalescer tex_cache
 OWN_PARTITIONS := tex_bank tex_coalescer
 OWN_CHECKS := $(foreach check,scan slvt clock-tree,$(addprefix check-$(check)-,$(OWN_LEVELS))) check-reset check-reset-netlist
@@ -19,7 +21,7 @@ OWN_CHECKS := $(foreach check,scan slvt clock-tree,$(addprefix check-$(check)-,$
 # The checks read the layout of OWN_STAGE as it stands and build none, so a missing view
 # fails the check. OWN_STAGE=final moves them to the finished layouts.
 OWN_STAGE ?= place
-own_view = $(BUILD)/$(1)/$(OWN_STAGE)/$(1).$(2)
+own_view = $(BUILD)/$(1)$(OWN_STEP)/$(OWN_STAGE)/$(1).$(2)
 own_blocks = $(if $(filter $(OWN_PARTITIONS),$(1)),,$(foreach partition,$(OWN_PARTITIONS),$(call own_view,$(partition),v)))
 need_files = for file in $(2); do [ -f $$file ] || { echo "FAIL $(1): no $$file"; exit 1; }; done
 
@@ -115,9 +117,9 @@ insertion_tolerance = 10
 
 # the top reads its partitions by their views of the same stage
 own_block_lefs = $(if $(filter $(OWN_PARTITIONS),$(1)),,$(foreach partition,$(OWN_PARTITIONS),$(if $(filter place,$(OWN_STAGE)),\
-	$(BUILD)/$(partition)/abstract/$(partition).lef,$(BUILD)/$(partition)/final/$(partition).lef)))
+	$(BUILD)/$(partition)/abstract/$(partition).lef,$(BUILD)/$(partition)$(OWN_STEP)/final/$(partition).lef)))
 own_block_libs = $(if $(filter $(OWN_PARTITIONS),$(1)),,$(foreach partition,$(OWN_PARTITIONS),$(if $(filter place,$(OWN_STAGE)),\
-	$(BUILD)/$(partition)/abstract/$(partition).lib,$(BUILD)/$(partition)/views/$(partition)_slow.lib)))
+	$(BUILD)/$(partition)/abstract/$(partition).lib,$(BUILD)/$(partition)$(OWN_STEP)/views/$(partition)_slow.lib)))
 clock_wire_layer = $(shell sed -n 's/^set clock_wire_layer  *\([A-Za-z0-9]*\).*/\1/p' $(1))
 
 # $(1) DEF, $(2) constraints, $(3) settings, $(4) work folder, $(5) partition LEFs, $(6) partition views
@@ -127,7 +129,8 @@ clock_check = mkdir -p $(4) && rm -f $(4)/arrivals.txt && \
 		$(LAYOUT_TOOL) scripts/clock_tree.tcl > $(4)/arrivals.log 2>&1 || tail -n 20 $(4)/arrivals.log; } ; \
 	python3 scripts/check_clock_tree.py --report $(4)/arrivals.txt --settings $(3) --tolerance $(insertion_tolerance)
 
-clock_level_check = $(call clock_check,$(call own_view,$(1),def),constraints/$(1).func.sdc,flow/settings/$(1).tcl,$(OWN_BUILD)/clock/$(1),$(call own_block_lefs,$(1)),$(call own_block_libs,$(1)))
+own_sdc = $(firstword $(wildcard constraints/$(1)$(OWN_STEP).func.sdc) constraints/$(1).func.sdc)
+clock_level_check = $(call clock_check,$(call own_view,$(1),def),$(call own_sdc,$(1)),flow/settings/$(1).tcl,$(OWN_BUILD)/clock/$(1),$(call own_block_lefs,$(1)),$(call own_block_libs,$(1)))
 
 define clock_level
 check-clock-tree-$(1): scripts/clock_tree.tcl scripts/check_clock_tree.py
