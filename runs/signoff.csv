@@ -14,6 +14,20 @@ tex_bank,setup_slack_ns,0.065591
 tex_bank,synth_cells,12042
 tex_bank,timed_endpoints,19748
 tex_bank,wire_length_um,192222
+tex_bank_a1,bench_hit_latency_cycles,11
+tex_bank_a1,bench_peak_quads_per_kcycle,1000
+tex_bank_a1,cell_area_um2,2925.32
+tex_bank_a1,core_area_um2,16489.4
+tex_bank_a1,die_area_um2,17052.8
+tex_bank_a1,excepted_endpoints,0
+tex_bank_a1,exceptions,1
+tex_bank_a1,hold_slack_ns,0.013915
+tex_bank_a1,period_ns,1
+tex_bank_a1,power_mw,39.9733
+tex_bank_a1,setup_slack_ns,0.065296
+tex_bank_a1,synth_cells,12125
+tex_bank_a1,timed_endpoints,19748
+tex_bank_a1,wire_length_um,192252
 tex_coalescer,bench_hit_latency_cycles,11
 tex_coalescer,bench_peak_quads_per_kcycle,1000
 tex_coalescer,cell_area_um2,3748.56
@@ -28,3 +42,17 @@ tex_coalescer,setup_slack_ns,0.035836
 tex_coalescer,synth_cells,20484
 tex_coalescer,timed_endpoints,14610
 tex_coalescer,wire_length_um,196258
+tex_coalescer_a1,bench_hit_latency_cycles,11
+tex_coalescer_a1,bench_peak_quads_per_kcycle,1000
+tex_coalescer_a1,cell_area_um2,3748.56
+tex_coalescer_a1,core_area_um2,7264.47
+tex_coalescer_a1,die_area_um2,7745.26
+tex_coalescer_a1,excepted_endpoints,0
+tex_coalescer_a1,exceptions,1
+tex_coalescer_a1,hold_slack_ns,0.01014
+tex_coalescer_a1,period_ns,1
+tex_coalescer_a1,power_mw,7.16197
+tex_coalescer_a1,setup_slack_ns,0.035833
+tex_coalescer_a1,synth_cells,20400
+tex_coalescer_a1,timed_endpoints,14614
+tex_coalescer_a1,wire_length_um,196385
