@@ -141,7 +141,7 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha256
 		> $(BUILD)/$(1)/final/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/final/$(1).log; exit 1; }
 	@cat $(BUILD)/$(1)/final/timing.txt
 
-$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/final/$(1).odb
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).lef $(BUILD)/$(1)/final/$(1).sdc: $(BUILD)/$(1)/final/$(1).odb
 
 $(BUILD)/$(1)/final/gds.sha256: $(call gds_inputs,$(1)) FORCE
 	@$$(call stamp,$$@,$(call gds_inputs,$(1)))
