@@ -790,6 +790,13 @@ least output delays of -40 ps the partitions missed hold in their own flows inst
 is shortened: the ``u_bank3`` relays are held in the junction and the fill relay at the
 west end of the south strip (see Floorplan).
 
+The top's port delays count from its own registers' mean clock arrival. Flat timing, which
+reads the partitions as netlists, takes the same reference registers that the top's layout
+chose, since a mean over the partitions' registers as well lies some 100 ps earlier. The
+net into the coalescer's ``status_clear`` pin, which has no arc in the A0 view, keeps the
+650 ps above from its register in the top's layout, so that the A1 clear register closes
+(see Spare cells and the A1 respin).
+
 Pin counts against edge lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -299,6 +299,61 @@ before the clock tree and routing, and are left blank.
      - 0
      - 10,426.4 (80,974 cells, top)
      - `closure_top_grid_ports.rst`_
+   * - top, A1 clear budget and reset cells (run 1)
+     - b4be850 (first form)
+     - tex_cache
+     - global route, stopped at the overflow limit
+     -
+     -
+     -
+     - 54 tracks
+     -
+     -
+     - `closure_top_reserve_hold.rst`_
+   * - top, overflow limit 60 (run 2)
+     - b4be850 (second form)
+     - tex_cache
+     - GDS, sign-off slack and electrical
+     - +31.9 (sign-off)
+     - 0
+     - -3.1 shift FF (sign-off)
+     - 54 tracks
+     -
+     -
+     - `closure_top_reserve_hold.rst`_
+   * - top, second shift delay cells (run 3)
+     - b4be850
+     - tex_cache and its A1 set
+     - GDS, sign-off slack and electrical, flat timing
+     - +31.4 (sign-off)
+     - 0
+     - +0.9 (sign-off); flat -0.15 SS
+     - 34 tracks
+     - 0
+     - 10,502.3 (flow's count)
+     - `closure_top_reserve_hold.rst`_
+   * - top, hold repair after routing at 10 ps (run 4)
+     - ad26a4c (first form)
+     - tex_cache
+     - detailed route of the repair, failed
+     -
+     -
+     -
+     -
+     - 11,371
+     -
+     - `closure_top_reserve_hold.rst`_
+   * - top, hold repair after routing at 4 ps (run 5)
+     - ad26a4c
+     - tex_cache
+     - finished layout, sign-off slack and electrical, flat timing
+     - +28.4 (sign-off)
+     - 0
+     - +9.2 (sign-off); flat passes
+     - 34 tracks
+     - 0
+     - 10,531.1 (flow's count)
+     - `closure_top_reserve_hold.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -315,3 +370,4 @@ before the clock tree and routing, and are left blank.
 .. _eco_a1_coalescer.rst: eco_a1_coalescer.rst
 .. _eco_a1_top.rst: eco_a1_top.rst
 .. _mutants.rst: mutants.rst
+.. _closure_top_reserve_hold.rst: closure_top_reserve_hold.rst

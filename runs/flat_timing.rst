@@ -435,3 +435,16 @@ Neither could be signed off, so the partitions' constraints went back to 650 ps 
 port, the layouts that the last whole sign-off runs passed. The segment report and the check
 stay. The request into ``u_bank3`` is shortened by holding its relay registers in the
 junction (see the floorplan record of the closure runs).
+
+The port reference in a flat session
+------------------------------------
+
+The top's constraints count its port delays from the register nearest the mean clock
+arrival. In a flat session that mean took in the partitions' registers as well and came out
+some 100 ps earlier at SS (510 against 610 ps), so the top's inputs lost that much hold
+against the block's own budgets. The script now passes the reference pins that the layout
+flow chose with the final layout, names them in each report, and the check fails a report
+without them. On the layout of ad26a4c every session passes: hold +26.7 and +7.1 ps in the
+functional mode at SS and FF, +5.2 and +2.2 ps in shift, setup +29.5 ps at SS
+(``closure_top_reserve_hold.rst``). ``make check-flat-timing FLAT_STEP=_a1`` runs the same
+check on the A1 layouts.
