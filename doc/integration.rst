@@ -14,27 +14,29 @@ Clocks
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both
 must run while either reset is asserted. In the scan shift mode both run at 100 MHz. The
 clock pins are on the south edge, ``core_clk`` at x = 59.9 um and ``ring_clk`` at
-x = 393.7 um.
+x = 404.1 um (pin left edges, from the abstract of commit dbb6baa).
 
 Each timing view gives the clock insertion delay from the clock pin to the level's own
 registers, as its earliest and latest clock tree path. The chip's tree must balance its
 other sinks against these. The figures are for a rising clock with a 20 ps transition at the
-pin, read from the A0 views that ``make handoff`` built at commit 73792c8 from the layouts
-of commit c5438de. A partition's figures start at its own clock pin.
+pin, read from the views that ``make handoff`` built from the layouts of
+commit dbb6baa. The A1 views give the same figures at every level. A partition's figures
+start at its own clock pin.
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             475 to 772   353 to 573   282 to 456
-``ring_clk`` block             317 to 339   233 to 255   184 to 205
+``core_clk`` block             451 to 608   334 to 442   266 to 347
+``ring_clk`` block             277 to 293   205 to 215   163 to 170
 ``core_clk`` ``tex_bank``      188 to 292   141 to 208   114 to 163
 ``core_clk`` ``tex_coalescer`` 261 to 297   191 to 218   148 to 173
 ============ ================= ============ ============ ============
 
-The wide spread on ``core_clk`` at the block comes from the clock skew of the top's tree,
-which is one of the A0 block's open sign-off items. The slow view of the block gives
-``core_clk`` a minimum period of 1,099 ps, above the 1 ns target, because the A0 block
-still misses setup at the slow corner by 99 ps.
+The spread on ``core_clk`` at the block includes the partitions' clock pins, which the top's
+tree reaches earlier than its own registers by each partition's insertion delay, and the
+routed skew of the top's own registers (about 80 ps at SS), which is above the top tree's
+own 40 ps target and listed as open. The slow view of the block gives ``core_clk`` a
+minimum period of 968.9 ps.
 
 Resets
 ------
@@ -115,11 +117,11 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
    * - west
      - M4, M6
      - ``texel_valid``, ``texel_data``
-     - y 18.3 to 164.9
+     - y 17.2 to 165.0
    * - north of the west leg
      - M5
      - ``l2_*``
-     - x 60.7 to 121.3
+     - x 60.9 to 123.0
    * - south
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``
@@ -127,7 +129,7 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
    * - south
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
-     - x 393.7 to 410.5
+     - x 394.0 to 411.0
    * - east of the south leg
      - none
      -
@@ -137,7 +139,7 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
      -
      -
 
-The spans are read from the block's abstract.
+The spans are read from the block's abstract built from the layout of commit dbb6baa, pin edge to pin edge.
 
 Power
 -----
@@ -234,19 +236,16 @@ notch.
 Status
 ~~~~~~
 
-The A0 block does not sign off yet, so its views describe a layout with open misses. The A0
-views of all three levels were built at commit 73792c8 and pass the hand-off check:
-every file is present and not empty, every pin of the abstract and port of the netlist is
-in every Liberty view with its direction, the supply pins are there, the three corners
-differ, the latest insertion delay falls from slow to fast, and the manifest matches the
-files. The check was seen to fail on a copy without its LEF, a view without ``scan_en`` and
-a fast view that was the slow one.
+The views of both steppings and all three levels were built by ``make handoff`` from the
+layouts of commit dbb6baa and pass the hand-off check: every file is
+present and not empty, every pin of the abstract and port of the netlist is in every
+Liberty view with its direction, the supply pins are there, the three corners differ, the
+latest insertion delay falls from slow to fast, and the manifest matches the files. The
+check was seen to fail on a copy without its LEF, a view without ``scan_en`` and a fast view
+that was the slow one.
 
-The views were read back once by hand in OpenSTA with the kit's slow libraries. The bank's
-netlist, SPEF and functional SDC gave a setup slack of +64.8 ps, and the block's, with the
-partitions' slow views, -98.6 ps on the fill bus to ``u_bank3``, against +65.6 and -99.0 ps
-in sign-off. The sign-off command has not read the views, and no flat timing of the block
-was run on them. The A1 views are not built yet, because the A1 layouts do not exist.
+The sign-off command has not read the views, and no flat timing of the block was run on
+them; sign-off and flat timing read the layouts that the views were written from.
 
 Steppings
 ---------
@@ -269,5 +268,7 @@ Their ports and registers are the same, and they behave differently in two place
      - set when the replay queue fills, cleared by a write of 1
 
 The block has no register that tells the steppings apart. The A1 block is the A0 top layout
-with the A1 partitions in place. Its views keep the cell and pin names of A0, and the
+with the A1 partitions in place. The A0 top already holds the net into the coalescer's
+``status_clear`` pin to the partition's budget, so the A1 clear register closes at the top
+without a change there. Its views keep the cell and pin names of A0, and the
 Liberty library names carry the stepping (``tex_bank_a1_slow``, for example).
