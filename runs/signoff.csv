@@ -28,6 +28,36 @@ tex_bank_a1,setup_slack_ns,0.065296
 tex_bank_a1,synth_cells,12125
 tex_bank_a1,timed_endpoints,19748
 tex_bank_a1,wire_length_um,192252
+tex_cache,bench_hit_latency_cycles,11
+tex_cache,bench_peak_quads_per_kcycle,1000
+tex_cache,cell_area_um2,10531.1
+tex_cache,core_area_um2,195355
+tex_cache,die_area_um2,195364
+tex_cache,excepted_endpoints,371
+tex_cache,exceptions,12
+tex_cache,hold_slack_ns,0.009167
+tex_cache,max_delays_ns,11
+tex_cache,period_ns,1
+tex_cache,power_mw,198.373
+tex_cache,setup_slack_ns,0.028399
+tex_cache,synth_cells,43894
+tex_cache,timed_endpoints,38784
+tex_cache,wire_length_um,1.07009e+06
+tex_cache_a1,bench_hit_latency_cycles,11
+tex_cache_a1,bench_peak_quads_per_kcycle,1000
+tex_cache_a1,cell_area_um2,10531.1
+tex_cache_a1,core_area_um2,195355
+tex_cache_a1,die_area_um2,195364
+tex_cache_a1,excepted_endpoints,371
+tex_cache_a1,exceptions,12
+tex_cache_a1,hold_slack_ns,0.009161
+tex_cache_a1,max_delays_ns,11
+tex_cache_a1,period_ns,1
+tex_cache_a1,power_mw,198.374
+tex_cache_a1,setup_slack_ns,0.028399
+tex_cache_a1,synth_cells,43894
+tex_cache_a1,timed_endpoints,38786
+tex_cache_a1,wire_length_um,1.07009e+06
 tex_coalescer,bench_hit_latency_cycles,11
 tex_coalescer,bench_peak_quads_per_kcycle,1000
 tex_coalescer,cell_area_um2,3748.56
