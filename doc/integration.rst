@@ -14,13 +14,13 @@ Clocks
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both
 must run while either reset is asserted. In the scan shift mode both run at 100 MHz. The
 clock pins are on the south edge, ``core_clk`` at x = 59.9 um and ``ring_clk`` at
-x = 404.1 um (pin left edges, from the abstract of commit dbb6baa).
+x = 404.1 um (pin left edges, from the abstract of the release run of commit 81564c6).
 
 Each timing view gives the clock insertion delay from the clock pin to the level's own
 registers, as its earliest and latest clock tree path. The chip's tree must balance its
 other sinks against these. The figures are for a rising clock with a 20 ps transition at the
-pin, read from the views that ``make handoff`` built from the layouts of
-commit dbb6baa. The A1 views give the same figures at every level. A partition's figures
+pin, read from the views that ``make handoff`` built from the layouts of the
+release run of commit 81564c6. The A1 views give the same figures at every level. A partition's figures
 start at its own clock pin.
 
 ============ ================= ============ ============ ============
@@ -139,7 +139,7 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
      -
      -
 
-The spans are read from the block's abstract built from the layout of commit dbb6baa, pin edge to pin edge.
+The spans are read from the block's abstract from the release run of commit 81564c6, pin edge to pin edge.
 
 Power
 -----
@@ -237,7 +237,7 @@ Status
 ~~~~~~
 
 The views of both steppings and all three levels were built by ``make handoff`` from the
-layouts of commit dbb6baa and pass the hand-off check: every file is
+layouts of the release run of commit 81564c6 and pass the hand-off check: every file is
 present and not empty, every pin of the abstract and port of the netlist is in every
 Liberty view with its direction, the supply pins are there, the three corners differ, the
 latest insertion delay falls from slow to fast, and the manifest matches the files. The

@@ -588,8 +588,8 @@ only from spares, with placement and every layer below M1 unchanged:
    Synthesis removes the A0 clear register, which nothing reads, so the A1 change takes a
    spare flip-flop for it, and the A0 coalescer's timing view gives ``status_clear`` no arc.
    The top's layout constraints therefore hold the net from its register to that pin within
-   the partition's outside budget of 650 ps (Partition port budgets); release 1.0 left it
-   untimed, and the A1 top missed setup on it by 43.3 ps at SS.
+   the partition's outside budget of 650 ps (Partition port budgets); the first release run
+   (commit 756d05d) left it untimed, and the A1 top missed setup on it by 43.3 ps at SS.
 
 Each change is proved equal to the patched RTL and signed off again with the same limits.
 An XOR of every layer below M1 against the A0 GDS must be empty.

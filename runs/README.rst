@@ -288,7 +288,7 @@ before the clock tree and routing, and are left blank.
      -
      -
      - `mutants.rst`_
-   * - release 1.0, make signoff on a clean checkout
+   * - first release attempt, make signoff on a clean checkout
      - 756d05d
      - all six configurations
      - GDS, whole sign-off runs: A0 partitions PASS, the rest OPEN
@@ -353,6 +353,30 @@ before the clock tree and routing, and are left blank.
      - 34 tracks
      - 0
      - 10,531.1 (flow's count)
+     - `closure_top_reserve_hold.rst`_
+   * - release attempt cut off by a machine restart
+     - dbb6baa
+     - all six configurations
+     - GDS of every level and both steppings; ``make handoff`` passed at all six; tex_bank
+       SIGNOFF PASS; the other runs were lost with the machine
+     - as run 5
+     -
+     -
+     - 34 tracks
+     -
+     -
+     - `closure_top_reserve_hold.rst`_
+   * - release 1.0, make signoff SIGNOFF_RECORD=1 on a clean checkout, then make handoff
+     - 81564c6
+     - all six configurations
+     - GDS, whole sign-off runs: all six SIGNOFF PASS; own checks pass but for the clock
+       trees' skew targets; flat timing passes for both steppings; hand-off passes at all six
+     - +28.4 top, +65.6 bank, +35.8 coalescer (sign-off)
+     - 0
+     - +9.2 top, +13.9 bank, +10.1 coalescer (sign-off); flat passes
+     - 34 tracks
+     - 0
+     - 10,531.1 (82,059 cells, top)
      - `closure_top_reserve_hold.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst

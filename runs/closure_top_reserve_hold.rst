@@ -102,21 +102,33 @@ Results
    * - Figure
      - Release run of 756d05d
      - Run 5 (ad26a4c)
+     - Release run of 81564c6
    * - setup at SS
      - -5.2 ps
+     - +28.4 ps
      - +28.4 ps
    * - hold, worst of both modes and corners
      - +7.5 ps at FF in the functional mode; -14.4 ps removal at SS in shift
      - +9.2 ps
+     - +9.2 ps at FF; removal of ``ring_rst_n`` +35.3 ps at FF
    * - A1 top, setup at SS
      - -43.3 ps
      - passes with A0's figures (run 3)
+     - +28.4 ps, SIGNOFF PASS
    * - flat timing, hold (func SS / func FF / shift SS / shift FF)
      - +19.4 / +5.6 / -24.2 / -3.6 ps
      - +26.7 / +7.1 / +5.2 / +2.2 ps
+     - the same, and A1 the same to 0.01 ps
    * - cells of the top, cell area
      - 80,974 placed, 10,426 um2
      - 82,059 placed before fill in the flow's count, 10,531 um2
+     - 82,059 placed, 10,531.1 um2 (sign-off)
 
 Not run on runs 1 to 5: the other sign-off checks (DRC, LVS, IR and the rest) and the own
 checks; the release run takes them. The A1 top of run 5 was not checked apart.
+
+The release run of 81564c6 (``make signoff SIGNOFF_RECORD=1`` on a clean checkout with an
+empty build folder) rebuilt every level from the sources. Its top layout repeats run 5: the
+same 34 overflowing tracks at the last global-route pass, 0 router violations after the hold
+repair and fill, and the same slack. All six configurations came out SIGNOFF PASS in whole
+runs, and flat timing passed in all four sessions for both steppings.

@@ -40,13 +40,22 @@ compared at their pins::
    PASS  equiv        6 of 6 items passed, 76 s
    PASS  rtl          6 of 6 items passed, 119 s
 
+Release run
+-----------
+
+The release run of commit 81564c6 (``make signoff SIGNOFF_RECORD=1`` on a clean checkout)
+made a whole sign-off run of the A1 top on the A1 partitions' views, after the A0 top's
+closure (``runs/closure_top_reserve_hold.rst``)::
+
+   SIGNOFF PASS tex_cache_a1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its setup slack is +28.4 ps at SS and its hold slack +9.2 ps at FF, as A0's; the levels check
+passed on the A1 partitions' whole runs, and flat timing across the A1 hierarchy passed in all
+four sessions (functional and shift mode, SS and FF), within 0.01 ps of A0. The own checks on
+the A1 layouts pass but for the clock trees' skew targets, which A1 does not touch and which
+stand open for A0 as well.
+
 Not run
 -------
 
-- No whole sign-off run of the A1 top was made. It would carry the A0 top's open items
-  (supply of one row under the notch, setup on the fill bus to ``u_bank3``, IR drop, slew
-  and clock skew), none of which A1 touches, and the pending list has no rows for the A1
-  configuration yet.
-- Timing of the top against the A1 views, and flat timing across the A1 hierarchy, were not
-  run. The A1 partitions' own setup and hold figures at sign-off equal A0's within 0.3 ps.
-- The levels check, which needs a whole passing run of each A1 partition, was not run.
+- The A1 top has no frozen table, for the reason above; the XOR stands for it.
