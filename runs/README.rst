@@ -371,6 +371,7 @@ before the clock tree and routing, and are left blank.
      - all six configurations
      - GDS, whole sign-off runs: all six SIGNOFF PASS; own checks pass but for the clock
        trees' skew targets; flat timing passes for both steppings; hand-off passes at all six
+       (its manifests name 81564c6-dirty: the run's records and pictures were in the checkout)
      - +28.4 top, +65.6 bank, +35.8 coalescer (sign-off)
      - 0
      - +9.2 top, +13.9 bank, +10.1 coalescer (sign-off); flat passes
