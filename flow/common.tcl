@@ -72,6 +72,7 @@ proc read_netlist {} {
   }
   read_verilog $::env(NETLIST)
   link_design $level
+  source_hooks
   read_constraints
 }
 
@@ -96,6 +97,16 @@ proc design_areas {macro_masters} {
 proc read_stage {stage} {
   global level
   read_db $::env(BUILD_DIR)/$level/$stage/$level.odb
+  source_hooks
+}
+
+# settings of the layout tool that OpenROAD has no command for, read at every stage
+proc source_hooks {} {
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+      uplevel #0 [list source $hook]
+    }
+  }
 }
 
 proc read_constraints {} {

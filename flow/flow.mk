@@ -20,10 +20,13 @@ level_sdcs = $(SDC_$(1)) $(wildcard constraints/$(1).sdc) $(if $(filter $(1),$(P
 block_lefs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
 block_libs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lib))
 
-floorplan_inputs = $(NETLIST_$(1)) $(call level_sdcs,$(1)) flow/common.tcl flow/settings/$(1).tcl \
+floorplan_inputs = $(NETLIST_$(1)) $(call level_sdcs,$(1)) flow/common.tcl $(LAYOUT_HOOKS) flow/settings/$(1).tcl \
 	flow/floorplan_$(1).tcl $(call pdn_script,$(1)) flow/scan_swap.tcl $(call block_lefs,$(1)) $(call block_libs,$(1))
+# the top's scan segments are sized by the partitions' own chain lengths
+block_chains = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/place/scan_chains.txt))
 place_inputs = $(BUILD)/$(1)/floorplan/$(1).odb $(call level_sdcs,$(1)) flow/common.tcl flow/settings/$(1).tcl \
-	flow/place.tcl flow/ports.tcl flow/spares.tcl flow/scan_stitch.tcl $(call block_libs,$(1))
+	flow/place.tcl flow/ports.tcl flow/spares.tcl flow/scan_stitch.tcl $(call block_libs,$(1)) $(call block_chains,$(1)) \
+	$(LAYOUT_HOOKS)
 abstract_inputs = $(BUILD)/$(1)/place/$(1).odb $(call level_sdcs,$(1)) flow/common.tcl flow/settings/$(1).tcl \
 	flow/abstract.tcl
 
@@ -48,7 +51,7 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha256
 		> $(BUILD)/$(1)/place/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/place/$(1).log; exit 1; }
 	@cat $(BUILD)/$(1)/place/timing.txt
 
-$(BUILD)/$(1)/place/$(1).v $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/$(1).odb
+$(BUILD)/$(1)/place/$(1).v $(BUILD)/$(1)/place/$(1).def $(BUILD)/$(1)/place/scan_chains.txt: $(BUILD)/$(1)/place/$(1).odb
 
 $(BUILD)/$(1)/abstract/inputs.sha256: $(call abstract_inputs,$(1)) FORCE
 	@$$(call stamp,$$@,$(call abstract_inputs,$(1)))
@@ -90,11 +93,11 @@ partition_view_libs = $(foreach stem,$(call partition_views,$(1)),$(foreach corn
 final_lefs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).lef))
 final_gds = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).gds))
 
-late_inputs = $(call level_sdcs,$(1)) flow/common.tcl flow/reports.tcl flow/ports.tcl flow/settings/$(1).tcl $(call partition_view_libs,$(1))
+late_inputs = $(call level_sdcs,$(1)) flow/common.tcl $(LAYOUT_HOOKS) flow/reports.tcl flow/ports.tcl flow/settings/$(1).tcl $(call partition_view_libs,$(1))
 cts_inputs = $(BUILD)/$(1)/place/$(1).odb flow/cts.tcl $(call late_inputs,$(1)) $(call final_lefs,$(1))
 route_inputs = $(BUILD)/$(1)/cts/$(1).odb flow/route.tcl $(call late_inputs,$(1))
 # the levels whose routed database gets hold repair on its detailed routes before it is finished
-HOLD_ECO_LEVELS := tex_cache
+HOLD_ECO_LEVELS := tex_bank tex_cache
 routed_stage = $(if $(filter $(1),$(HOLD_ECO_LEVELS)),eco,route)
 eco_inputs = $(BUILD)/$(1)/route/$(1).odb flow/extract.tcl flow/hold_eco.tcl $(call late_inputs,$(1))
 finish_inputs = $(BUILD)/$(1)/$(call routed_stage,$(1))/$(1).odb flow/finish.tcl $(call late_inputs,$(1))

@@ -32,8 +32,8 @@ foreach {role name} $spare_cells {
   set master [$db findMaster $name]
   set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-# the margin covers the buffers and resizing still to come
-set group_count [expr {int(ceil($spare_share * (1.0 + $spare_margin) * $cell_area / $group_area))}]
+# groups for the finished layout, whose other cells grow by spare_growth from here
+set group_count [expr {int(ceil($spare_target / (1.0 - $spare_target) * $spare_growth * $cell_area / $group_area))}]
 
 # free places: row area outside macros and their keep-outs
 proc in_rows {x y} {
@@ -68,7 +68,7 @@ while {1} {
   if {[llength $places] >= $group_count} {
     break
   }
-  set pitch [expr {$pitch * 0.95}]
+  set pitch [expr {$pitch * 0.99}]
 }
 
 # one group beside the loads of the anchor net, which the A1 change will cut into
@@ -149,7 +149,7 @@ foreach place $places {
       }
     }
     if {$role eq "flop"} {
-      [$inst findITerm CLK] connect [$block findNet [nearest_clock $flops $x $y]]
+      [$inst findITerm CLK] connect [$block findNet [nearest_clock $flops $cell_x $y]]
       [$inst findITerm SE] connect [$block findNet scan_en]
     } else {
       set_dont_touch [$inst getName]

@@ -16,7 +16,11 @@ set top_layer M6
 # scan and spares
 set scan_chains {core_clk {0 1 2 3}}
 set spare_share 0.03
-set spare_margin 0.15
+# Groups are sized for the finished layout, at half a point over the share. Its cells other
+# than spares outgrow those at spare insertion by this factor (3,429.9 to 3,621.5 um2 in the
+# release run of 81564c6).
+set spare_target 0.035
+set spare_growth 1.06
 set spare_reach 25.0
 
 # placement
