@@ -1,5 +1,3 @@
-# each chain takes a band of one clock's flops and runs through it in an even number of
-# strips, so that it starts and ends on the west side of its band
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_out_gate AND2x2_ASAP7_75t_R
@@ -31,67 +29,244 @@ proc port_y {name} {
   return [expr {[$box yMin] + [$box yMax]}]
 }
 
-set strip_height 4.0
+# a chain that runs on into a partition takes a top segment ahead of the partition's own
+# chain, and the segments are sized so that every chain of a clock comes out near one length
+proc partition_entry {chain} {
+  set net [[ord::get_db_block] findNet scan_in\[$chain\]]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        return [list $iterm $net]
+      }
+      # timing-driven placement may have put buffers or inverter pairs on the way
+      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return {}
+}
+
+proc partition_chain_length {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> index
+  set file $::env(BUILD_DIR)/$master/place/scan_chains.txt
+  set source [open $file]
+  set lengths [read $source]
+  close $source
+  if {![dict exists $lengths $index]} {
+    error "scan stitch: $file gives no length for chain $index of $master"
+  }
+  return [dict get $lengths $index]
+}
+
+proc center_of_iterm {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc center_of_port {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Each flop goes to the nearest chain that has room, taking the closest pairs first. The
+# room is 1 % over the even share, so that the last flops need not cross the die.
+proc plan_segments {flops chains} {
+  set entries {}
+  set lengths {}
+  set anchors {}
+  set total [llength $flops]
+  foreach chain $chains {
+    set entry [partition_entry $chain]
+    if {[llength $entry]} {
+      set length [partition_chain_length [lindex $entry 0]]
+      lappend anchors [center_of_iterm [lindex $entry 0]]
+    } else {
+      set length 0
+      lappend anchors [center_of_port scan_out\[$chain\]]
+    }
+    lappend entries $entry
+    lappend lengths $length
+    incr total $length
+  }
+  set target [expr {int(ceil(1.01 * $total / [llength $chains]))}]
+  set room [lmap length $lengths {expr {max(0, $target - $length)}}]
+
+  set pairs {}
+  set index 0
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    set chain_index 0
+    foreach anchor $anchors {
+      lassign $anchor ax ay
+      lappend pairs [list [expr {abs($x - $ax) + abs($y - $ay)}] $index $chain_index]
+      incr chain_index
+    }
+    incr index
+  }
+  set taken [lrepeat [llength $flops] 0]
+  set segments [lrepeat [llength $chains] {}]
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance index chain_index
+    if {[lindex $taken $index] || [lindex $room $chain_index] == 0} {
+      continue
+    }
+    lset taken $index 1
+    lset room $chain_index [expr {[lindex $room $chain_index] - 1}]
+    set segment [lindex $segments $chain_index]
+    lappend segment [lindex $flops $index]
+    lset segments $chain_index $segment
+  }
+  return [list $segments $entries $lengths $anchors]
+}
+
+# strips of alternate direction, an even count of them, so that a chain starts and ends on
+# the west side of its flops
+proc serpentine {flops} {
+  set strip_height 4.0
+  set flops [lsort -command by_y $flops]
+  set size [llength $flops]
+  if {$size == 0} {
+    return {}
+  }
+  set low [lindex [inst_center [lindex $flops 0]] 1]
+  set high [lindex [inst_center [lindex $flops end]] 1]
+  set strips [expr {2 * max(1, int(ceil(($high - $low) / (2.0 * $strip_height))))}]
+  set order {}
+  for {set s 0} {$s < $strips} {incr s} {
+    set strip [lsort -command by_x [lrange $flops [expr {$s * $size / $strips}] [expr {($s + 1) * $size / $strips - 1}]]]
+    if {$s % 2} {
+      set strip [lreverse $strip]
+    }
+    lappend order {*}$strip
+  }
+  return $order
+}
+
+proc stitch {net order} {
+  set block [ord::get_db_block]
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_[$flop getName]_qn]
+      $output connect $net
+    }
+  }
+  return $net
+}
+
+# The last flop of a chain may hold no reset, so the port takes it through an AND with the
+# scan enable. The output then stays low outside shift, as in the RTL, and is never unknown
+# after reset. The ports leave the tie net that they share, and its tie cell goes with the last.
+proc gate_scan_output {chain net last} {
+  global scan_out_gate scan_enable
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_out\[$chain\]]
+  set tie_net [$port getNet]
+  $port disconnect
+  set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength [$tie_net getBTerms]] == 0 && [llength $loads] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+  $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  set output [odb::dbNet_create $block scan_out_gate_${chain}_y]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $output
+  $port connect $output
+}
+
+proc distance_to {inst point} {
+  lassign [inst_center $inst] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+set chain_lengths {}
 foreach {clock chains} $scan_chains {
-  set flops [lsort -command by_y [dict get $domains $clock]]
-  set chains [lsort -command {apply {{a b} {expr {[port_y scan_in\[$a\]] - [port_y scan_in\[$b\]]}}}} $chains]
-  set count [llength $flops]
-  set chain_count [llength $chains]
+  set flops [dict get $domains $clock]
+  set into_partitions [llength [lmap chain $chains {expr {[llength [partition_entry $chain]] ? $chain : [continue]}}]]
 
-  for {set c 0} {$c < $chain_count} {incr c} {
-    set chain [lindex $chains $c]
-    set band [lrange $flops [expr {$c * $count / $chain_count}] [expr {($c + 1) * $count / $chain_count - 1}]]
-    set low [lindex [inst_center [lindex $band 0]] 1]
-    set high [lindex [inst_center [lindex $band end]] 1]
-    set strips [expr {2 * max(1, int(ceil(($high - $low) / (2.0 * $strip_height))))}]
-    set size [llength $band]
-
-    set order {}
-    for {set s 0} {$s < $strips} {incr s} {
-      set strip [lsort -command by_x [lrange $band [expr {$s * $size / $strips}] [expr {($s + 1) * $size / $strips - 1}]]]
-      if {$s % 2} {
-        set strip [lreverse $strip]
-      }
-      lappend order {*}$strip
+  # chains of the level's own flops alone, each over a band of them by y
+  if {!$into_partitions} {
+    set flops [lsort -command by_y $flops]
+    set chains [lsort -command {apply {{a b} {expr {[port_y scan_in\[$a\]] - [port_y scan_in\[$b\]]}}}} $chains]
+    set count [llength $flops]
+    set chain_count [llength $chains]
+    for {set c 0} {$c < $chain_count} {incr c} {
+      set chain [lindex $chains $c]
+      set order [serpentine [lrange $flops [expr {$c * $count / $chain_count}] [expr {($c + 1) * $count / $chain_count - 1}]]]
+      set net [stitch [$block findNet scan_in\[$chain\]] $order]
+      gate_scan_output $chain $net [lindex $order end]
+      dict set chain_lengths $chain [llength $order]
+      puts "scan stitch: chain $chain on $clock, [llength $order] flops"
     }
+    continue
+  }
 
-    # stitch
-    set previous [$block findNet scan_in\[$chain\]]
-    foreach flop $order {
-      [$flop findITerm SI] connect $previous
-      set output [$flop findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block scan_[$flop getName]_qn]
-        $output connect $previous
+  # top segments ahead of the partitions' chains
+  lassign [plan_segments $flops $chains] segments entries lengths anchors
+  set partition_inputs 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        incr partition_inputs [string match scan_in* [[$iterm getMTerm] getName]]
       }
     }
-
-    # scan output gate
-    # The last flop of a chain may hold no reset, so the port takes it through an AND with the
-    # scan enable. The output then stays low outside shift, as in the RTL, and is never unknown
-    # after reset. The ports leave the tie net that they share, and its tie cell goes with the last.
-    set port [$block findBTerm scan_out\[$chain\]]
-    set tie_net [$port getNet]
-    $port disconnect
-    set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength [$tie_net getBTerms]] == 0 && [llength $loads] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      odb::dbNet_destroy $tie_net
+  }
+  set found [llength [lmap entry $entries {expr {[llength $entry] ? 1 : [continue]}}]]
+  if {$found != $partition_inputs} {
+    error "scan stitch: $found chains reach a partition, which have $partition_inputs scan inputs"
+  }
+  foreach chain $chains segment $segments entry $entries length $lengths anchor $anchors {
+    set order [serpentine $segment]
+    if {[llength $order] && [distance_to [lindex $order 0] $anchor] < [distance_to [lindex $order end] $anchor]} {
+      set order [lreverse $order]
     }
-    set last [lindex $order end]
-    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
-    $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
-    $gate setPlacementStatus PLACED
-    set output [odb::dbNet_create $block scan_out_gate_${chain}_y]
-    [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $output
-    $port connect $output
-    puts "scan stitch: chain $chain on $clock, [llength $order] flops"
+    if {[llength $entry]} {
+      lassign $entry iterm head
+      if {[llength $order]} {
+        $iterm disconnect
+        $iterm connect [stitch $head $order]
+      }
+      set inner "[[$iterm getInst] getName] chain [regexp -inline {\d+} [[$iterm getMTerm] getName]] $length"
+    } else {
+      if {![llength $order]} {
+        error "scan stitch: chain $chain has no partition and no flop"
+      }
+      gate_scan_output $chain [stitch [$block findNet scan_in\[$chain\]] $order] [lindex $order end]
+      set inner "no partition"
+    }
+    dict set chain_lengths $chain [expr {[llength $order] + $length}]
+    puts "scan stitch: chain $chain on $clock, [llength $order] top flops + $inner, [expr {[llength $order] + $length}] flops"
   }
 }
+
+file mkdir $stage_dir
+set report [open $stage_dir/scan_chains.txt w]
+dict for {chain length} $chain_lengths {
+  puts $report "$chain $length"
+}
+close $report

@@ -35,9 +35,15 @@ set clock_layers M4-M7
 set top_layer M7
 
 # scan and spares
-set scan_chains {core_clk {20 21} ring_clk {22}}
+# the top's core_clk flops are spread over all 22 core_clk chains, ahead of the partitions'
+# own chains on 0 to 19, so that every chain comes out near one length
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21} ring_clk {22}}
 set spare_share 0.03
-set spare_margin 0.15
+# Groups are sized for the finished layout, at half a point over the share. Its cells other
+# than spares outgrow those at spare insertion by this factor (8,017.5 to 10,236.9 um2 in the
+# release run of 81564c6).
+set spare_target 0.035
+set spare_growth 1.28
 set spare_reach 25.0
 
 # placement
@@ -85,7 +91,12 @@ set partition_masters {tex_bank tex_coalescer}
 # both, so each gets a delay cell. With one cell each, scan_in[20] into its first flop still
 # missed hold by 3.1 ps and ring_rst_n missed removal by 0.9 ps at FF in the shift mode (the
 # layout with the status_clear budget), so those two get a second cell in series.
-set shift_hold_ports {scan_in[20] 2 scan_in[21] 1 scan_in[22] 1 ring_rst_n 2}
+# Every core_clk chain now starts on a top flop, as chain 20 did, so each of their inputs
+# gets the two cells of scan_in[20].
+set shift_hold_ports {scan_in[22] 1 ring_rst_n 2}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend shift_hold_ports scan_in\[$chain\] 2
+}
 # core_rst_n missed removal at its synchronizer by 14.4 ps at SS in the shift mode (release run
 # of 756d05d), but it also gates l2_req_valid within 450 ps in the functional mode, which a cell
 # at the port would break, so its delay cell stands in front of the synchronizer's reset pins
