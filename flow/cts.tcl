@@ -164,6 +164,204 @@ foreach entry $sram_buffers {
   puts "cts: [[$pin getInst] getName]/clk from [[$input getNet] getName], [format %.1f $lead] ps ahead of the registers"
 }
 
+# clock cells below a net: buffers by their A pin and clock gates by their CLK pin
+proc clock_cell_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+proc clock_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm Y]
+}
+
+proc late_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# register clock pins below a net, each with the chain of clock cells above it up to the net
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set input [clock_cell_input $inst]
+    if {$input ne "" && [$input getName] eq [$iterm getName]} {
+      set output [[clock_cell_output $inst] getNet]
+      if {$output ne "NULL"} {
+        foreach entry [registers_below $output] {
+          lassign $entry register chain
+          lappend found [list $register [linsert $chain 0 $inst]]
+        }
+      }
+    } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [list $iterm {}]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# a cell's input moves to the net that feeds the buffer driving it, which clocks it one stage
+# earlier
+proc hoist_clock_cell {inst} {
+  set input [clock_cell_input $inst]
+  set driver [net_driver [$input getNet]]
+  if {$driver eq ""} {
+    return 0
+  }
+  set parent_input [clock_cell_input [$driver getInst]]
+  if {$parent_input eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set parent_net [$parent_input getNet]
+  $input disconnect
+  $input connect $parent_net
+  return 1
+}
+
+set balance_count 0
+proc delay_clock_cell {inst} {
+  global cts_buffers balance_count
+  set input [clock_cell_input $inst]
+  lassign [iterm_center $input] x y
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
+    -location [list $x $y] -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
+  incr balance_count
+}
+
+# From the root down, the first clock cell on each path whose registers are off their root's
+# mean by more than the limit is clocked a stage earlier or a buffer later where that brings
+# it nearer the mean, and otherwise takes one size faster or slower; the cells below it wait
+# for the next round. The builder balances gated branches against the ungated ones only
+# roughly, and its own estimate of a tree differs from the timer's.
+proc balance_subtrees {roots limit rounds} {
+  global clock_buffer_delay
+  for {set round 0} {$round < $rounds} {incr round} {
+    set below {}
+    set parent {}
+    set depth {}
+    set reference {}
+    set count 0
+    foreach root $roots {
+      set all {}
+      foreach entry [registers_below $root] {
+        lassign $entry register chain
+        lappend all $register
+        set above ""
+        set level 0
+        foreach inst $chain {
+          dict lappend below [$inst getName] $register
+          dict set parent [$inst getName] $above
+          dict set depth [$inst getName] [incr level]
+          set above [$inst getName]
+        }
+      }
+      set mean [mean_arrival $all]
+      foreach entry [registers_below $root] {
+        foreach inst [lindex $entry 1] {
+          dict set reference [$inst getName] $mean
+        }
+      }
+      incr count [llength $all]
+    }
+    set offsets {}
+    dict for {name registers} $below {
+      dict set offsets $name [expr {[mean_arrival $registers] - [dict get $reference $name]}]
+    }
+    set moved 0
+    set sized 0
+    set changed {}
+    foreach name [lsort -command [list apply {{depth a b} {expr {[dict get $depth $a] - [dict get $depth $b]}}} $depth] [dict keys $offsets]] {
+      set offset [dict get $offsets $name]
+      if {abs($offset) <= $limit} {
+        continue
+      }
+      set above [dict get $parent $name]
+      while {$above ne "" && ![dict exists $changed $above]} {
+        set above [dict get $parent $above]
+      }
+      if {$above ne ""} {
+        continue
+      }
+      dict set changed $name 1
+      set inst [[ord::get_db_block] findInst $name]
+      set input [clock_cell_input $inst]
+      set driver [net_driver [$input getNet]]
+      if {$driver eq "" || [clock_cell_input [$driver getInst]] eq ""} {
+        continue
+      }
+      if {$offset > 0} {
+        set stage [expr {[late_arrival $input] - [late_arrival [clock_cell_input [$driver getInst]]]}]
+        if {abs($offset - $stage) < abs($offset) && [hoist_clock_cell $inst]} {
+          incr moved
+        } elseif {[size_step $inst 1]} {
+          incr sized
+        } else {
+          dict unset changed $name
+        }
+      } elseif {$offset < -$clock_buffer_delay / 2} {
+        delay_clock_cell $inst
+        incr moved
+      } elseif {[size_step $inst -1]} {
+        incr sized
+      } else {
+        dict unset changed $name
+      }
+    }
+    estimate_parasitics -placement
+    puts "cts: balance round $round, $count registers, $moved cells moved, $sized resized"
+    if {$moved + $sized == 0} {
+      break
+    }
+  }
+}
+
+# insertion delay of a partition by its slow timing view, at the slew that reaches its pin
+
+# one step along the size ladder, slower (-1) or faster (+1), in the cell's own flavor
+proc size_step {inst direction} {
+  global clock_size_ladder
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $name -> size flavor]} {
+    return 0
+  }
+  set index [lsearch -exact $clock_size_ladder $size]
+  set next [expr {$index + $direction}]
+  if {$index < 0 || $next < 0 || $next >= [llength $clock_size_ladder]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_size_ladder $next]_ASAP7_75t_$flavor]
+  return 1
+}
+
+# balance, with the srams hung on the tree
+# The srams' buffers load leaf nets that the builder balanced without them, and gated
+# branches are balanced against the ungated ones only roughly, so clock cells whose registers
+# lie off the mean are moved once the srams are on the tree.
+if {[info exists clock_balance_limit]} {
+  balance_subtrees [list [[$block findBTerm $clock_name] getNet]] $clock_balance_limit 6
+}
+
 # timing with the tree
 report_clocks "clock tree"
 report_stage "clock tree"

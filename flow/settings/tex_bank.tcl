@@ -25,7 +25,11 @@ set top_layer M6
 # scan and spares
 set scan_chains {core_clk {0 1 2 3}}
 set spare_share 0.03
-set spare_margin 0.15
+# Groups are sized for the finished layout, at half a point over the share. Its cells other
+# than spares outgrow those at spare insertion by this factor (2,494.1 to 2,834.5 um2 in the
+# release run of 81564c6).
+set spare_target 0.035
+set spare_growth 1.14
 set spare_reach 25.0
 set spare_anchor_net u_tag_loop.stall_fill_full
 
@@ -50,6 +54,12 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_skew 30
+# Clock cells whose registers lie further than this off the mean are moved after the SRAMs
+# join the tree. The SRAM buffers load leaf nets that the builder balanced without them.
+set clock_balance_limit 10
+# stage delay of the smallest tree buffer at SS, the least early offset worth a buffer
+set clock_buffer_delay 34
+set clock_size_ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 
 # repair after the tree
 set cts_setup_margin 120
@@ -68,6 +78,10 @@ set sram_clock_lead 30
 set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
 set route_setup_margin 60
 set route_overflow_limit 10
+# Detailed routing of the clock nets took hold at FF from +9.2 ps on the global routes to
+# -16.8 ps, and from +0.5 to -8.3 ps with the balanced tree, so hold is repaired once more on
+# the detailed routes, as at the top.
+set eco_hold_margin 10
 # regions whose track use global routing reports, found from the placed srams
 set route_regions {
   logic {0 0 [box_x1 u_data.u_way0.u_ram] [box_y2 u_data.u_way0.u_ram]}
