@@ -10,6 +10,7 @@ from pathlib import Path
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 KINDS = ["NAND2", "NOR2", "INV", "AOI22", "OAI22", "XOR2", "BUF", "SDF"]
 SCAN_INPUT = "SI"
+SCAN_PINS = ("SE", "SI")
 
 
 def kit_files():
@@ -80,7 +81,10 @@ def unescape(name):
 
 def read_def(path):
     text = re.sub(r"(?m)^\s*#.*$", "", Path(path).read_text())
-    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        raise ValueError(f"{path} has no UNITS DISTANCE MICRONS line")
+    units = float(units.group(1))
 
     def section(name):
         match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
@@ -185,6 +189,65 @@ class Design:
             front = following
         return reached
 
+    def clock_net(self, inst):
+        pins = [pin for pin, info in self.master(inst)["pins"].items() if info["use"] == "CLOCK"]
+        return self.pin_net.get((inst, pins[0])) if pins else None
+
+    def clock_port(self, inst, through_gates):
+        """The port at the root of a cell's clock, through repeaters and, if asked, clock gates."""
+        net = self.clock_net(inst)
+        for _ in range(64):
+            if net is None:
+                return None, "clock pin unconnected"
+            source = self.driver(net)
+            if source is None:
+                return None, f"net {net} has no driver"
+            if source[0] == "PIN":
+                return source[1], None
+            master = self.components[source[0]][0]
+            if master in self.clock_gates and through_gates:
+                net = self.clock_net(source[0])
+            elif master in self.clock_gates:
+                return None, f"net {net} is the gated output of {source[0]}"
+            elif master in self.repeaters:
+                net = (self.inputs(source[0]) or [None])[0]
+            else:
+                return None, f"net {net} is driven by {source[0]} ({master})"
+        return None, f"net {net} is more than 64 cells from a port"
+
+    def spare_use(self, inst, tie_nets):
+        """How a spare is wired into the function, or None while it is free."""
+        for pin, info in self.master(inst)["pins"].items():
+            net = self.pin_net.get((inst, pin))
+            if info["direction"] == "INPUT" and info["use"] == "SIGNAL" and pin not in SCAN_PINS:
+                if net not in tie_nets:
+                    return f"{pin} on {net or 'no net'}"
+            elif info["direction"] == "OUTPUT" and net is not None:
+                load = self.function_load(net)
+                if load:
+                    return f"{pin} reaches {load}"
+        return None
+
+    def function_load(self, net):
+        """The first load beyond the scan path, which may run through buffers and the scan-out gate."""
+        seen, front = {net}, [net]
+        while front:
+            following = []
+            for current in front:
+                for inst, pin in self.loads(current):
+                    if inst == "PIN":
+                        if not pin.startswith("scan_out"):
+                            return f"port {pin}"
+                    elif pin == SCAN_INPUT and self.components[inst][0] in self.flops:
+                        continue
+                    elif self.is_register(inst) or not self.outputs(inst):
+                        return f"{inst} {pin}"
+                    else:
+                        following += [output for output in self.outputs(inst) if output not in seen]
+                        seen.update(following)
+            front = following
+        return None
+
 
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
@@ -199,19 +262,43 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flops", help="the level's flip-flops, one instance a line; by default every flop in the DEF")
     parser.add_argument("--lef", action="append", help="cell views; by default the kit's")
+    parser.add_argument("--block-lef", action="append", default=[], help="views of hardened blocks, added to the cell views")
     parser.add_argument("--liberty", action="append", help="sequential and buffer views; by default the kit's")
-    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--clock", action="append", help="clock ports a spare flop may hang on; core_clk by default")
+    parser.add_argument("--clock-margin", type=float, default=5.0,
+                        help="flops this much farther than the nearest also give a spare flop's clock, um")
     parser.add_argument("--share", type=float, default=0.03)
     parser.add_argument("--reach", type=float, default=25.0)
     parser.add_argument("--pop-net", help="the stall net of the pop, for the bank")
     parser.add_argument("--pop-sinks", default="u_request_queue.")
     parser.add_argument("--pop-reach", type=float, default=10.0)
+    parser.add_argument("--left", action="store_true",
+                        help="after a change made from spares: judge only the share of spares still unused")
     args = parser.parse_args()
+    clocks = args.clock or ["core_clk"]
 
+    # views
     default_lefs, default_libs = kit_files()
-    masters = read_lef(args.lef or default_lefs)
-    flops, clock_gates, repeaters = read_liberty(args.liberty or default_libs)
-    components, ports, nets = read_def(args.def_file)
+    cell_lefs = args.lef or default_lefs
+    liberties = args.liberty or default_libs
+    absent = [str(path) for path in [args.def_file, *cell_lefs, *args.block_lef, *liberties, *filter(None, [args.flops])]
+              if not Path(path).is_file()]
+    if absent:
+        print(f"FAIL views: no file {', '.join(absent)}")
+        return 1
+    masters = read_lef(cell_lefs)
+    blocks = read_lef(args.block_lef)
+    not_blocks = sorted(name for name, macro in blocks.items() if not macro["class"].startswith("BLOCK"))
+    if not_blocks:
+        print(f"FAIL views: {', '.join(not_blocks)} in the block views is not of CLASS BLOCK")
+        return 1
+    masters.update(blocks)
+    flops, clock_gates, repeaters = read_liberty(liberties)
+    try:
+        components, ports, nets = read_def(args.def_file)
+    except ValueError as error:
+        print(f"FAIL views: {error}")
+        return 1
     unknown = sorted({master for master, _ in components.values() if master not in masters})
     if unknown:
         print(f"FAIL views: no LEF view of {', '.join(unknown[:5])}")
@@ -239,7 +326,39 @@ def main():
         report("spare_groups", False, "no cell is named spare_N_ROLE")
         return 1
     centers = {group: centroid([design.center(cell) for cell in cells]) for group, cells in groups.items()}
+    spare_cells = {cell for cells in groups.values() for cell in cells}
+    standard = [name for name in components
+                if masters[components[name][0]]["class"].startswith("CORE")
+                and masters[components[name][0]]["class"] not in ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")]
+    cell_area = sum(design.area(name) for name in standard)
 
+    # spares left after a change
+    # A change takes spares where they stand and wires them into the function, so a spare is
+    # counted as left only while its inputs sit on its group's tie net and its output feeds no
+    # more than the scan chain. A tie counts while its group keeps an unused cell.
+    if args.left:
+        used = {}
+        for group, cells in sorted(groups.items()):
+            tie_nets = {net for cell in cells if components[cell][0].startswith("TIE") for net in design.outputs(cell)}
+            for cell in sorted(cells):
+                if not components[cell][0].startswith("TIE"):
+                    use = design.spare_use(cell, tie_nets)
+                    if use:
+                        used[cell] = use
+            if all(cell in used for cell in cells if not components[cell][0].startswith("TIE")):
+                used.update({cell: "its group is used up" for cell in cells if cell not in used})
+        for cell, use in used.items():
+            print(f"used {cell} ({components[cell][0]}): {use}")
+        left_area = sum(design.area(cell) for cell in spare_cells if cell not in used)
+        share = left_area / cell_area if cell_area else 0.0
+        report("spare_left", share >= args.share,
+               f"{left_area:.1f} um2 of spares unused in {cell_area:.1f} um2, {100 * share:.2f} % "
+               f"(at least {100 * args.share:.1f} %), {len(used)} of {len(spare_cells)} spare cells used")
+        print(f"{'FAIL' if failures else 'PASS'}: {failures} failed, {len(groups)} spare groups, "
+              f"{len(spare_cells) - len(used)} spare cells unused")
+        return 1 if failures else 0
+
+    # kinds
     incomplete = []
     for group, cells in sorted(groups.items()):
         masters_here = [components[cell][0] for cell in cells]
@@ -251,11 +370,6 @@ def main():
            else f"{len(groups)} groups, each with {', '.join(KINDS)}")
 
     # area
-    spare_cells = {cell for cells in groups.values() for cell in cells}
-    standard = [name for name in components
-                if masters[components[name][0]]["class"].startswith("CORE")
-                and masters[components[name][0]]["class"] not in ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")]
-    cell_area = sum(design.area(name) for name in standard)
     spare_area = sum(design.area(name) for name in spare_cells)
     share = spare_area / cell_area if cell_area else 0.0
     report("spare_area", share >= args.share,
@@ -315,38 +429,46 @@ def main():
                        f"{target[0]:.1f} {target[1]:.1f}), at most {args.pop_reach:g} um")
 
     # spare flop clocks
+    # A spare flop must hang on an ungated leaf of its region's clock, the clock of the nearest
+    # functional flop, gated or not. Flops up to the margin farther count as nearest too, because
+    # ring and core flops stand side by side and legalization moves them after the spare flop
+    # has taken its clock.
     spare_flops = sorted(cell for cell in spare_cells if components[cell][0] in flops)
+    flop_centers = [(flop, design.center(flop)) for flop in level_flops]
+    region_clocks = {}
     clock_problems = []
+    spare_clocks = defaultdict(int)
     for flop in spare_flops:
-        clock_pins = [pin for pin, info in design.master(flop)["pins"].items() if info["use"] == "CLOCK"]
-        net = design.pin_net.get((flop, clock_pins[0])) if clock_pins else None
-        problem = None
-        for _ in range(64):
-            if net is None:
-                problem = "clock pin unconnected"
-                break
-            source = design.driver(net)
-            if source is None:
-                problem = f"net {net} has no driver"
-            elif source[0] == "PIN":
-                if source[1] != args.clock:
-                    problem = f"clock from port {source[1]}, not {args.clock}"
-            elif components[source[0]][0] in clock_gates:
-                problem = f"net {net} is the gated output of {source[0]}"
-            elif components[source[0]][0] in repeaters:
-                net = (design.inputs(source[0]) or [None])[0]
-                continue
-            else:
-                problem = f"net {net} is driven by {source[0]} ({components[source[0]][0]})"
-            break
+        port, problem = design.clock_port(flop, through_gates=False)
+        if problem is None and port not in clocks:
+            problem = f"clock from port {port}, not {' or '.join(clocks)}"
+        if problem is None and flop_centers:
+            center = design.center(flop)
+            gaps = sorted((distance(center, place), name) for name, place in flop_centers)
+            near = [(gap, name) for gap, name in gaps if gap <= gaps[0][0] + args.clock_margin]
+            for _, name in near:
+                if name not in region_clocks:
+                    region_clocks[name] = design.clock_port(name, through_gates=True)
+            if all(region_clocks[name][0] != port for _, name in near):
+                gap, nearest = near[0]
+                region_port, region_problem = region_clocks[nearest]
+                if region_problem:
+                    problem = f"the nearest flop {nearest} ({gap:.1f} um) has no clock port: {region_problem}"
+                else:
+                    problem = f"clock from port {port}, but the nearest flop {nearest} ({gap:.1f} um) is on {region_port}"
         if problem:
             clock_problems.append(f"{flop}: {problem}")
+        else:
+            spare_clocks[port] += 1
     for problem in clock_problems:
         report("spare_clock", False, problem)
     if not spare_flops:
         report("spare_clock", False, "no spare flip-flop")
+    elif not flop_centers:
+        report("spare_clock", False, "no functional flop gives the clock of a region")
     elif not clock_problems:
-        report("spare_clock", True, f"{len(spare_flops)} spare flops on ungated nets of {args.clock}")
+        counts = ", ".join(f"{count} on {port}" for port, count in sorted(spare_clocks.items()))
+        report("spare_clock", True, f"{len(spare_flops)} spare flops on ungated nets of their region's clock ({counts})")
 
     # scan chains, followed from every scan input port through repeaters
     def scan_loads(net, depth=0):

@@ -12,11 +12,11 @@ OWN_STEP ?=
 OWN_BUILD = $(BUILD)/own_checks$(OWN_STEP)
 OWN_LEVELS := tex_bank tex_coalescer tex_cache
 OWN_PARTITIONS := tex_bank tex_coalescer
-OWN_CHECKS := $(foreach check,scan slvt clock-tree,$(addprefix check-$(check)-,$(OWN_LEVELS))) check-reset check-reset-netlist
+OWN_CHECKS := $(foreach check,scan slvt clock-tree spare-groups,$(addprefix check-$(check)-,$(OWN_LEVELS))) check-reset check-reset-netlist
 
 .PHONY: check-own check-own-bad check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad \
-	check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad \
-	$(foreach check,scan slvt clock-tree,$(addprefix check-$(check)-,$(OWN_LEVELS)))
+	check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad check-spare-groups \
+	$(foreach check,scan slvt clock-tree spare-groups,$(addprefix check-$(check)-,$(OWN_LEVELS)))
 
 # The checks read the layout of OWN_STAGE as it stands and build none, so a missing view
 # fails the check. OWN_STAGE=final moves them to the finished layouts.
@@ -39,7 +39,7 @@ check-own:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-check-own-bad: check-scan-bad check-reset-bad check-slvt-bad check-clock-tree-bad
+check-own-bad: check-scan-bad check-reset-bad check-slvt-bad check-clock-tree-bad check-spares-bad
 
 # cell models
 # The kit ships RVT models only, so each is written again under the LVT and SLVT names.
@@ -148,3 +148,18 @@ clock_unbuilt_check = $(call clock_check,$(clock_case)/unbuilt/clock_unbuilt.def
 check-clock-tree-bad: scripts/clock_tree.tcl scripts/check_clock_tree.py
 	$(call expect_failure,clock_tree_bad,$(clock_bad_check))
 	$(call expect_failure,clock_tree_bad/unbuilt,$(clock_unbuilt_check))
+
+# spare groups
+# A0 is held to every rule. The A1 change wires spares into the function, so its layouts are
+# held to the share of spares that it left unused, at the same 3 %.
+spare_group_options = $(if $(OWN_STEP),--left,$(spare_clock_options) $(spare_options_$(1)))
+
+define spare_level
+check-spare-groups-$(1): scripts/check_spares.py
+	@$$(call need_files,check-spare-groups-$(1),$(call own_view,$(1),def) $(call own_block_lefs,$(1)))
+	@python3 scripts/check_spares.py --def $(call own_view,$(1),def) \
+		$$(strip $(addprefix --block-lef ,$(call own_block_lefs,$(1))) $$(call spare_group_options,$(1)))
+endef
+$(foreach level,$(OWN_LEVELS),$(eval $(call spare_level,$(level))))
+
+check-spare-groups: $(addprefix check-spare-groups-,$(OWN_LEVELS))
