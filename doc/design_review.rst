@@ -1,10 +1,10 @@
 Seine-TEX design review
 =======================
 
-The specification was reviewed before any design work by engineers who had no part in it
-and worked from the requirements and the specification alone. Each finding was shown with
-a concrete failing case, and the specification was then fixed. Findings 12 to 14 come from
-a second reading of the fixed specification. Bench runs are named as in the testbench, and
+Before any design work the specification went through independent reviews, which were
+given only the requirements and the specification. Each finding was shown with a concrete
+failing case, and the specification was then fixed. Findings 12 to 14 come from a second
+review of the fixed specification. Bench runs are named as in the testbench, and
 the second build ``bench-replay16`` is the same testbench with ``REPLAY_ENTRIES`` = 16, the planned size, while the default build runs at the chosen 8.
 
 .. list-table::

@@ -84,7 +84,11 @@ Slack is the flow's final report on extracted parasitics.
 The insertion delay now lies within 300 ps and 30 ps. The skew meets the 30 ps target after
 the tree but not after routing, which adds 8 to 12 ps, so the bank's row stays open.
 Two routings of the same tree gave 41.4 and 37.4 ps and a hold slack of +2.8 and -3.2 ps at
-FF, so the router does not repeat itself exactly. The hold miss is in the flow's own report
-only: ``signoff run signoff/tex_bank.toml --only clocks,slack`` on the last layout passed both
-groups, with setup +62.9 ps and hold +3.8 ps. The bank's GDS was not rebuilt, and its other
-sign-off checks were not run on this layout.
+FF. Their thread counts are not known. At this record's commits, as at every commit since
+2f667ca, the make settings route a partition on four threads unless ``LAYOUT_THREADS`` is set
+on the command line or in the environment. Neither routing's command line was recorded, and
+no log of either is left in the build folders. It is therefore not shown whether both ran
+on four threads, or whether the router varies at one thread count. The hold miss is in the
+flow's own report only: ``signoff run signoff/tex_bank.toml --only clocks,slack`` on the
+last layout passed both groups, with setup +62.9 ps and hold +3.8 ps. The bank's GDS was not
+rebuilt, and its other sign-off checks were not run on this layout.

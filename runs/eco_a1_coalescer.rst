@@ -148,16 +148,54 @@ A second run took routing, slack and electrical (``build/so_tex_coalescer_a1_tim
 Sign-off's figures: setup +35.8 ps and hold +10.1 ps, as in A0, 1 cell added and 1 removed
 (the rename), none resized or moved, 25 nets rerouted.
 
+Release run
+-----------
+
+The release run of commit 81564c6 (``make signoff SIGNOFF_RECORD=1`` on a clean checkout,
+then ``make handoff``) rebuilt the A0 coalescer, made this change on it and ran the whole
+sign-off of ``tex_coalescer_a1``. It passed with setup +35.8 ps and hold +10.1 ps, as in A0::
+
+   PASS  structure    6 of 6 items passed, 31 s
+   PASS  crossings    2 of 2 items passed, 60 s
+   PASS  frozen       5 of 5 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 172 s
+   PASS  bench        15 of 15 items passed, 181 s
+   PASS  gatesim      24 of 24 items passed, 284 s
+   PASS  drc          3 of 3 items passed, 311 s
+   PASS  mutants      2 of 2 items passed, 313 s
+   PASS  clocks       10 of 10 items passed, 388 s
+   SIGNOFF PASS tex_coalescer_a1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+When the sign-off runs above were made, the testbench did not model the sticky flag. With
+``+stepping=A1`` the bench check then passed 10 of its 16 items on the patched RTL
+(``build/so_tex_cache_a1_bench``), and the six failed runs stopped only where STATUS read the
+set flag. The testbench now models it. The coalescer's own bench
+(``tb/partition/tex_coalescer_tb.sv``, commit 17cf40f) checks ``status_replay_full`` in every
+cycle of its ``traffic`` test. The flag must rise in the cycle after the replay queue fills,
+stay set after the queue drains, and stay set through a clear while the queue is still full.
+The top-level bench (commit 4693075) tracks from the traffic it has sent whether
+STATUS.REPLAY_FULL must read 0, must read 1 or may read either. Its ``registers`` test fills
+the queue with a quad of 16 sectors in one bank, reads STATUS beside it, and then checks that
+the flag stays set after the queue drains and clears on a write of 1.
+
+In the release run the twelve top-level runs passed with ``+stepping=A1`` on the patched RTL
+(bench, 15 items with the checks of the instance, clock and reset) and on the synthesized and
+final A1 netlists (gatesim). The coalescer bench's two ``traffic`` runs passed as the extra
+bench of coverage and mutants (lines 98.4%, branches 98.6%, mutants 93.3% of all and 95.0% of
+control). The A0 RTL must fail these checks when run with ``+stepping=A1``. It did in CI at
+commit 535d655, whose RTL, testbench and flow are those of 81564c6, for example with
+``status_replay_full not set in the cycle after the replay queue filled`` in the coalescer
+bench and ``STATUS reads 00000000 from a packet taken 3.9 ns after the replay queue filled``
+in the ``registers`` test.
+
 Not run
 -------
 
-- No whole sign-off run of A1 was made. Gate simulation, coverage, mutants, crossings, grid,
-  antenna, power, IR drop, DRC, LVS and the clock checks are still to run on this layout.
-  Structure passed (6 of 6), with the flag's former tie cell now driving nothing.
-- The testbench does not model the sticky flag yet. With ``+stepping=A1`` the bench check
-  passed 10 of its 16 items on the patched RTL, and the six failed items are runs that stop
-  only where STATUS reads the set flag, as in ``register 1 reads 00000008, expected 00000000`` (run
-  ``stepping=A1,test=conflicts,seed=2``, ``build/so_tex_cache_a1_bench``). The new behaviour
-  is therefore proved equal to the patched RTL but not yet checked by simulation.
+- Antenna was not checked, because the kit has no antenna rules.
+- DRC ran on 36 of the die's 95 windows, and its 15,204 markers in 11 rules that stock blocks
+  break too were not judged. LVS traced the GDS's metal and vias to the cells' pins and
+  extracted no device, since asap7 has no LVS deck.
+- The proofs held scan enable at 0 and left the scan outputs out, and the crossing check did
+  not search the shift mode.
 - The ``except`` pattern matches every spare flop. The base layers check and the change
   script's own comparison of every cell's master, place and orientation still hold them all.
