@@ -45,8 +45,11 @@ $(call a1_final,$(1))/$(1).odb: $(call a1_final,$(1))/inputs.sha256
 
 $(foreach file,def v lef spef,$(call a1_final,$(1))/$(1).$(file)): $(call a1_final,$(1))/$(1).odb
 
-$(call a1_final,$(1))/$(1).gds: $(call a1_final,$(1))/$(1).def flow/gds.py
-	$$(GDS_TOOL) flow/gds.py -rd def_file=$$< -rd out_file=$$@ \
+$(call a1_final,$(1))/gds.sha256: $(call a1_final,$(1))/$(1).def flow/gds.py FORCE
+	@$$(call stamp,$$@,$(call a1_final,$(1))/$(1).def flow/gds.py)
+
+$(call a1_final,$(1))/$(1).gds: $(call a1_final,$(1))/gds.sha256
+	$$(GDS_TOOL) flow/gds.py -rd def_file=$(call a1_final,$(1))/$(1).def -rd out_file=$$@ \
 		-rd technology=$(platform_dir)/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
 		-rd lef_files="$(platform_dir)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 			$(platform_dir)/lef/fakeram7_64x256.lef" \
@@ -82,13 +85,22 @@ a1_top_final := $(call a1_final,tex_cache)
 a1_partition_lefs := $(foreach p,$(A1_PARTITIONS),$(call a1_final,$(p))/$(p).lef)
 a1_partition_gds := $(foreach p,$(A1_PARTITIONS),$(call a1_final,$(p))/$(p).gds)
 
-$(foreach file,def v spef odb sdc,$(a1_top_final)/tex_cache.$(file)): $(a1_top_final)/tex_cache.%: $(BUILD)/tex_cache/final/tex_cache.%
-	mkdir -p $(dir $@)
-	cp $< $@
+# The finished layout's files other than the database come from its recipe without one of
+# their own, so make would not see them change: both steps go by content stamps.
+a1_top_sources := $(foreach file,def v spef odb sdc,$(BUILD)/tex_cache/final/tex_cache.$(file))
 
-$(a1_top_final)/tex_cache.gds: $(a1_top_final)/tex_cache.def flow/gds.py $(a1_partition_lefs) $(a1_partition_gds)
+$(a1_top_final)/copy.sha256: $(a1_top_sources) FORCE
+	@$(call stamp,$@,$(a1_top_sources))
+
+$(foreach file,def v spef odb sdc,$(a1_top_final)/tex_cache.$(file)): $(a1_top_final)/copy.sha256
+	cp $(BUILD)/tex_cache/final/$(notdir $@) $@
+
+$(a1_top_final)/gds.sha256: $(a1_top_final)/tex_cache.def flow/gds.py $(a1_partition_lefs) $(a1_partition_gds) FORCE
+	@$(call stamp,$@,$(a1_top_final)/tex_cache.def flow/gds.py $(a1_partition_lefs) $(a1_partition_gds))
+
+$(a1_top_final)/tex_cache.gds: $(a1_top_final)/gds.sha256
 	mkdir -p $(dir $@)
-	$(GDS_TOOL) flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	$(GDS_TOOL) flow/gds.py -rd def_file=$(a1_top_final)/tex_cache.def -rd out_file=$@ \
 		-rd technology=$(platform_dir)/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
 		-rd lef_files="$(platform_dir)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 			$(platform_dir)/lef/fakeram7_64x256.lef $(abspath $(a1_partition_lefs))" \
