@@ -2,6 +2,12 @@ source [file dirname [info script]]/common.tcl
 
 read_netlist
 
+# nets of the A1 change
+# Repair may rebuild the inverter pair that drives the stall term and leave its name on the
+# complement, which the A1 script would then read as the full flag itself, so these nets are
+# kept as synthesis wrote them.
+set_dont_touch [get_nets $a1_nets]
+
 # core size from the netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -32,6 +32,8 @@ set spare_target 0.035
 set spare_growth 1.14
 set spare_reach 25.0
 set spare_anchor_net u_tag_loop.stall_fill_full
+# the A1 change reads these nets by name and polarity
+set a1_nets {u_tag_loop.tag_hit u_tag_loop.sector_valid u_tag_loop.stall_fill_full}
 
 # placement
 set place_density 0.45
