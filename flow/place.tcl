@@ -71,7 +71,11 @@ foreach inst $held_relays {
 report_stage "global placement"
 
 # spares and scan chains
+# The flops are legalized before the spare flops take their clocks and the chains are
+# stitched, so that both go by places that repair later moves only a little.
 source [file dirname [info script]]/spares.tcl
+detailed_placement
+reclock_spare_flops
 source [file dirname [info script]]/scan_stitch.tcl
 connect_supplies
 

@@ -71,6 +71,17 @@ while {1} {
   set pitch [expr {$pitch * 0.99}]
 }
 
+# The grid holds at least the count, and more where macros leave holes in it, so evenly
+# spaced places beyond the count are dropped. The reach rule below adds a group wherever that
+# leaves a flop too far from one.
+if {[llength $places] > $group_count} {
+  set grid $places
+  set places {}
+  for {set index 0} {$index < $group_count} {incr index} {
+    lappend places [lindex $grid [expr {$index * [llength $grid] / $group_count}]]
+  }
+}
+
 # one group beside the loads of the anchor net, which the A1 change will cut into
 if {[info exists spare_anchor_net]} {
   set net [$block findNet $spare_anchor_net]
@@ -124,6 +135,33 @@ proc nearest_clock {flops x y} {
     }
   }
   return $clock
+}
+
+# In the ring region flops of both clocks stand side by side, and legalization moves them, so
+# once they are legal each spare flop takes the clock of the flop nearest its own place again.
+proc reclock_spare_flops {} {
+  set block [ord::get_db_block]
+  set functional {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+      lappend spares $inst
+    } elseif {[is_scan_flop $inst] || [is_synchronizer [$inst getName]]} {
+      lappend functional $inst
+    }
+  }
+  set moved 0
+  foreach spare $spares {
+    lassign [inst_center $spare] x y
+    set clock [$block findNet [nearest_clock $functional $x $y]]
+    set pin [$spare findITerm CLK]
+    if {[$pin getNet] ne $clock} {
+      $pin disconnect
+      $pin connect $clock
+      incr moved
+    }
+  }
+  puts "spares: $moved of [llength $spares] spare flops took another clock after legalization"
 }
 
 # build the groups

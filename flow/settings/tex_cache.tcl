@@ -40,10 +40,10 @@ set top_layer M7
 set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21} ring_clk {22}}
 set spare_share 0.03
 # Groups are sized for the finished layout, at half a point over the share. Its cells other
-# than spares outgrow those at spare insertion by this factor (8,017.5 to 10,236.9 um2 in the
-# release run of 81564c6).
+# than spares outgrow those at spare insertion by this factor, 8,012.6 to 9,012.7 um2 in the
+# first run with the crosstalk cures off (1.28 with them, release run of 81564c6).
 set spare_target 0.035
-set spare_growth 1.28
+set spare_growth 1.13
 set spare_reach 25.0
 
 # placement
