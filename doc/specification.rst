@@ -541,6 +541,20 @@ top ring logic              1      ``ring_clk``
 The numbering of the chains at the top's scan ports is in *Seine-TEX interface*, Top
 ports.
 
+Shift time per pattern is set by the longest chain, so the top's ``core_clk`` flip-flops
+are spread over all 22 ``core_clk`` chains. Chains 0 to 19 each start with a segment of top
+flip-flops, which then feeds the partition chain behind that scan input, and chains 20 and
+21 hold top flip-flops alone. The segments are sized so that every ``core_clk`` chain comes
+near the mean length, the sum of the top's ``core_clk`` scan flip-flops and the partition
+chains over 22, and at most 1% over it. With the release 1.0 figures (8,369 top flip-flops,
+16 bank chains of 1,060 and 4 coalescer chains of 891) the mean is 1,313 flip-flops, against
+4,185 in the top's two chains before. Each flip-flop is stitched into the nearest chain with
+room, measured to the partition's scan input pin, or for chains 20 and 21 to the scan output
+port, and each segment runs in strips of alternate direction and ends near that point. The
+partition chains' lengths come from the partitions' own placements. The ring chain keeps its
+102 flip-flops. Each ``core_clk`` scan input now meets a top flip-flop first, so it gets the
+two delay cells at the edge that chain 20's input needed for shift hold (Floorplan).
+
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` with the test enable tied to ``scan_en``,
 so that every flip-flop shifts. They are instantiated through ``tex_clock_gate`` for the
 large enable groups (tag lines, request queue, data FIFO and replay entries, issue
@@ -554,20 +568,43 @@ Each level carries spare-cell groups of 3% of its own cell area. A group holds a
 NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer and a scan flip-flop, with a
 tie cell for their inputs. Taken at the kit's x1 sizes (x2 for the buffer) a group covers
 1.21 um2. The groups lie on a grid fine enough that every flip-flop has one within 25 um.
-Spare flip-flops hang on an ungated leaf of their partition's tree and are stitched into a
-scan chain in A0 with D tied, so a flip-flop used in A1 is clocked every cycle and still
-scanned.
+Each spare flip-flop hangs on an ungated leaf of the clock of the nearest functional
+flip-flop, synchronizer stages left out, which is ``core_clk`` everywhere but in the top's ring
+region, where it is mostly ``ring_clk``, because a change on the ring side would need a
+flip-flop of that clock. The
+clock is chosen once the flip-flops are legal, and since repair still moves them a little,
+the check accepts the clock of any flip-flop within 5 um of the nearest distance. Spare
+flip-flops are stitched into a scan chain of their clock in A0 with D tied, so a flip-flop
+used in A1 is clocked every cycle and still scanned. After an A1 change the spares left
+unused must still make up 3% of the level's cell area.
 
-The number of groups per level is the larger of the two rules:
+The share is judged on the finished layout, which is the one that tapes out. The spares go
+in after global placement, and the cells round them grow from there by repair, the clock
+tree and hold buffers, by a factor *g* per level. The groups are sized for a share *s* of
+3.5% of the finished cell area, half a point over the requirement:
 
 .. math::
 
-   N = \max\left(\left\lceil \frac{0.03\,A_{cells}}{1.21\ \mu m^2} \right\rceil,\;
-       \left\lceil \frac{A_{logic}}{(25\ \mu m)^2} \right\rceil\right)
+   N = \left\lceil \frac{s}{1 - s} \cdot \frac{g\,A_{cells}}{1.21\ \mu m^2} \right\rceil
 
-With the first cell-area estimates (2,600, 2,700 and 4,000 um2) the area rule sets the
-count at 65 groups per bank, 67 in the coalescer and 100 in the top, which places them far
-closer than 25 um. These are estimates until synthesis.
+where *A*\ :sub:`cells` is the cell area when the spares go in. Groups are then added where a
+flip-flop would lie farther than 25 um from one, and the bank adds one beside its pop
+logic. The factor *g* is the finished cell area without spares over *A*\ :sub:`cells`:
+
+================= ======================== ===== ==================================================
+Level             *A*\ :sub:`cells` (um2)   *g*   Source of *g*
+================= ======================== ===== ==================================================
+``tex_bank``      2,494.1                  1.14  release 1.0 run, 2,834.5 um2 finished
+``tex_coalescer`` 3,429.9                  1.06  release 1.0 run, 3,621.5 um2 finished
+``tex_cache``     8,012.6                  1.13  first run with the crosstalk cures off, 9,012.7 um2
+================= ======================== ===== ==================================================
+
+In release 1.0 the groups were sized for the placement alone, and the finished top carried
+2.79%. Its cell area grew by 2,144 um2 from placement: 1,487 um2 of buffers that the repair on
+the global routes added against crosstalk on nets into and over the partitions (16,271
+buffers, which no limit asks for), 519 um2 of hold buffers, 126 um2 of clock tree and 88
+um2 of port delay cells. The crosstalk repair is now off, so the top's factor follows from a
+run without it.
 
 The A1 stepping adds two changes to the routed A0 databases, each within 30 gates, built
 only from spares, with placement and every layer below M1 unchanged:

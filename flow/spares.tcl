@@ -139,6 +139,7 @@ proc nearest_clock {flops x y} {
 
 # In the ring region flops of both clocks stand side by side, and legalization moves them, so
 # once they are legal each spare flop takes the clock of the flop nearest its own place again.
+# Synchronizer stages, which no change would touch, are left out.
 proc reclock_spare_flops {} {
   set block [ord::get_db_block]
   set functional {}
@@ -146,7 +147,7 @@ proc reclock_spare_flops {} {
   foreach inst [$block getInsts] {
     if {[string match spare_*_flop [$inst getName]]} {
       lappend spares $inst
-    } elseif {[is_scan_flop $inst] || [is_synchronizer [$inst getName]]} {
+    } elseif {[is_scan_flop $inst] && ![is_synchronizer [$inst getName]]} {
       lappend functional $inst
     }
   }

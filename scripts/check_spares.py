@@ -11,6 +11,7 @@ SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 KINDS = ["NAND2", "NOR2", "INV", "AOI22", "OAI22", "XOR2", "BUF", "SDF"]
 SCAN_INPUT = "SI"
 SCAN_PINS = ("SE", "SI")
+SYNCHRONIZER_STAGE = re.compile(r"(^|\.)stage[12]_q(\[\d+\])?(\$|$)")
 
 
 def kit_files():
@@ -430,11 +431,11 @@ def main():
 
     # spare flop clocks
     # A spare flop must hang on an ungated leaf of its region's clock, the clock of the nearest
-    # functional flop, gated or not. Flops up to the margin farther count as nearest too, because
+    # functional flop, gated or not. Synchronizer stages take no change and set no region. Flops up to the margin farther count as nearest too, because
     # ring and core flops stand side by side and legalization moves them after the spare flop
     # has taken its clock.
     spare_flops = sorted(cell for cell in spare_cells if components[cell][0] in flops)
-    flop_centers = [(flop, design.center(flop)) for flop in level_flops]
+    flop_centers = [(flop, design.center(flop)) for flop in level_flops if not SYNCHRONIZER_STAGE.search(unescape(flop))]
     region_clocks = {}
     clock_problems = []
     spare_clocks = defaultdict(int)
