@@ -1,9 +1,9 @@
 Bank clock tree
 ===============
 
-The balance pass of this record (commit a429b1c) was not adopted for the release, which
-keeps the bank layout that signed off. Its figures are the evidence for the open row of the
-bank's tree.
+The balance pass of this record (commit a429b1c) was not adopted for release 1.0, which kept
+the bank layout that signed off. Release 1.1 adopts it, together with a hold repair on the
+detailed routes (see the section of that name below).
 
 The routed A0 bank had a register clock skew of 51.6 ps at SS (244.4 to 296.0 ps) against
 its own 30 ps target, and an insertion delay of 267.6 ps against the stated 300 ps within
@@ -92,3 +92,45 @@ on four threads, or whether the router varies at one thread count. The hold miss
 flow's own report only: ``signoff run signoff/tex_bank.toml --only clocks,slack`` on the
 last layout passed both groups, with setup +62.9 ps and hold +3.8 ps. The bank's GDS was not
 rebuilt, and its other sign-off checks were not run on this layout.
+
+Release 1.1
+-----------
+
+The bank was laid out again for its spare groups, and the balance pass went in with it. On
+the same placement, the tree without the pass left 42.3 ps after the tree and 81.8 ps routed,
+and detailed routing took hold at FF from +9.2 ps on the global routes to -16.8 ps. With the
+pass the tree left 27.7 ps and routed at 33.5 ps, and detailed routing took hold from +0.5 to
+-8.3 ps, so the bank now repairs hold on its detailed routes, as the top does. ``signoff run signoff/tex_bank.toml --only clocks,slack`` on that layout passed both
+groups, with setup +48.3 ps and hold +13.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Routed skew (ps)
+     - Routed insertion (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - release 1.0 (81564c6)
+     - 51.6
+     - 267.6
+     - +65.5
+     - +15.6
+   * - new spares, without the pass
+     - 81.8
+     - 274.7
+     - +56.9
+     - -16.8
+   * - new spares, with the pass and the hold repair
+     - 33.4
+     - 275.4
+     - +55.1
+     - +7.3
+   * - the flow of ec6065b (A1 nets kept, spares clocked after legalization)
+     - 37.0
+     - 296.2
+     - +61.5
+     - +11.8
+
+The insertion delay is now within 300 ps and 30 ps. The skew still misses the 30 ps target
+after routing, so the row stays open with this figure.

@@ -216,3 +216,18 @@ growth before routing misleads the repairs that run on the estimate. Routing the
 before the buses, or a spine on M7 over ``u_coalescer``, where no bus runs, were not tried.
 The detailed route of the last layout was run once, and the other levels and the A1 stepping
 were not rebuilt on it.
+
+Release 1.1
+-----------
+
+The top was laid out again for release 1.1 with the stock tree, its spare groups sized for the
+finished layout, balanced scan chains and the router's crosstalk cures off (see the record of
+the spare share and scan balance). The cures had put some 16,000 buffers on nets into and over
+the partitions, and without them the routed skew came out at 85.7 ps in the first run and
+77.5 ps in the second (flow of ec6065b), against 80.7 ps in release 1.0, with the insertion
+delay at 587.8 ps. The tree's shape and its growth in routing are those of the cause above.
+
+The two ideas for the spine, routing the trunk before the buses and a spine on M7 over
+``u_coalescer``, were again not run. Both need the floorplan trunk, which the flow does not
+hold, and a layout built on it would have needed a second whole sign-off of both steppings
+to be adopted, which did not fit this release. The row of the top's tree stays open.
