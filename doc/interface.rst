@@ -47,7 +47,7 @@ Port                         Dir  Width Clock   Edge  Use
 
 Slot *s* of a quad (0 to 15) is ``req_sector[35s+34:35s]`` with ``req_word[3s+2:3s]``, and
 its texel is ``texel_data[32s+31:32s]``. North means the north edge of the west leg.
-``scan_in[4b+k]`` and ``scan_out[4b+k]`` carry chain *k* of ``u_bank``\ *b* behind a
+``scan_in[4b+k]`` and ``scan_out[4b+k]`` carry chain *k* of ``u_bank``\ *b* followed by a
 segment of the top's core logic, chains 16 to 19 carry ``u_coalescer``'s the same way, 20 and
 21 hold the top's core logic alone and 22 the top's ring logic. The chains and their lengths
 are given in *Seine-TEX specification*, Scan and clock gating. In the functional mode

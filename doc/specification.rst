@@ -542,18 +542,21 @@ The numbering of the chains at the top's scan ports is in *Seine-TEX interface*,
 ports.
 
 Shift time per pattern is set by the longest chain, so the top's ``core_clk`` flip-flops
-are spread over all 22 ``core_clk`` chains. Chains 0 to 19 each start with a segment of top
-flip-flops, which then feeds the partition chain behind that scan input, and chains 20 and
-21 hold top flip-flops alone. The segments are sized so that every ``core_clk`` chain comes
-near the mean length, the sum of the top's ``core_clk`` scan flip-flops and the partition
-chains over 22, and at most 1% over it. With the release 1.0 figures (8,369 top flip-flops,
-16 bank chains of 1,060 and 4 coalescer chains of 891) the mean is 1,313 flip-flops, against
-4,185 in the top's two chains before. Each flip-flop is stitched into the nearest chain with
-room, measured to the partition's scan input pin, or for chains 20 and 21 to the scan output
-port, and each segment runs in strips of alternate direction and ends near that point. The
-partition chains' lengths come from the partitions' own placements. The ring chain keeps its
-102 flip-flops. Each ``core_clk`` scan input now meets a top flip-flop first, so it gets the
-two delay cells at the edge that chain 20's input needed for shift hold (Floorplan).
+are spread over all 22 ``core_clk`` chains. Chains 0 to 19 each run through the partition
+chain behind that scan input and then through a segment of top flip-flops to the scan
+output, and chains 20 and 21 hold top flip-flops alone. The segments follow the partition
+chains rather than lead them, so that the partitions' scan inputs stay on the top's scan
+ports as in the RTL, and equivalence of the top holds at the partitions' pins. The segments
+are sized so that every ``core_clk`` chain comes near the mean length, the sum of the top's
+``core_clk`` scan flip-flops and the partition chains over 22, and at most 1% over it. With
+the release 1.0 figures (8,369 top flip-flops, 16 bank chains of 1,060 and 4 coalescer
+chains of 891) the mean is 1,313 flip-flops, against 4,185 in the top's two chains before.
+Each flip-flop is stitched into the nearest chain with room, measured to the partition's
+scan output pin, or for chains 20 and 21 to the scan output port, and each segment runs in
+strips of alternate direction from that point. The partition chains' lengths come from the
+partitions' own placements. The ring chain keeps its 102 flip-flops. The last flip-flop of
+every top segment reaches its port through an AND with ``scan_en``, as the partitions' own
+chains do, so the scan outputs stay low outside shift.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` with the test enable tied to ``scan_en``,
 so that every flip-flop shifts. They are instantiated through ``tex_clock_gate`` for the

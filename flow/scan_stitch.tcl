@@ -29,30 +29,37 @@ proc port_y {name} {
   return [expr {[$box yMin] + [$box yMax]}]
 }
 
-# a chain that runs on into a partition takes a top segment ahead of the partition's own
-# chain, and the segments are sized so that every chain of a clock comes out near one length
-proc partition_entry {chain} {
-  set net [[ord::get_db_block] findNet scan_in\[$chain\]]
-  if {$net eq "NULL"} {
+# A chain that comes out of a partition takes a segment of top flops behind the partition's
+# own chain, and the segments are sized so that every chain of a clock comes out near one
+# length. The segments go behind the partitions, so that the partitions' scan inputs stay on
+# the ports as in the RTL. The partition's output is found back from the port through any
+# repeaters that placement put on the way, which the segment then replaces.
+proc partition_exit {chain} {
+  set port [[ord::get_db_block] findBTerm scan_out\[$chain\]]
+  if {$port eq "NULL"} {
     return {}
   }
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+  set net [$port getNet]
+  set repeaters {}
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        return [list $iterm $net]
-      }
-      # timing-driven placement may have put buffers or inverter pairs on the way
-      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
-        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $driver $net $repeaters]
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    lappend repeaters $inst
+    set net [[$inst findITerm A] getNet]
   }
   return {}
 }
@@ -85,20 +92,20 @@ proc center_of_port {name} {
 # Each flop goes to the nearest chain that has room, taking the closest pairs first. The
 # room is 1 % over the even share, so that the last flops need not cross the die.
 proc plan_segments {flops chains} {
-  set entries {}
+  set exits {}
   set lengths {}
   set anchors {}
   set total [llength $flops]
   foreach chain $chains {
-    set entry [partition_entry $chain]
-    if {[llength $entry]} {
-      set length [partition_chain_length [lindex $entry 0]]
-      lappend anchors [center_of_iterm [lindex $entry 0]]
+    set exit [partition_exit $chain]
+    if {[llength $exit]} {
+      set length [partition_chain_length [lindex $exit 0]]
+      lappend anchors [center_of_iterm [lindex $exit 0]]
     } else {
       set length 0
       lappend anchors [center_of_port scan_out\[$chain\]]
     }
-    lappend entries $entry
+    lappend exits $exit
     lappend lengths $length
     incr total $length
   }
@@ -130,7 +137,7 @@ proc plan_segments {flops chains} {
     lappend segment [lindex $flops $index]
     lset segments $chain_index $segment
   }
-  return [list $segments $entries $lengths $anchors]
+  return [list $segments $exits $lengths $anchors]
 }
 
 # strips of alternate direction, an even count of them, so that a chain starts and ends on
@@ -178,15 +185,17 @@ proc gate_scan_output {chain net last} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_out\[$chain\]]
   set tie_net [$port getNet]
-  $port disconnect
-  set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength [$tie_net getBTerms]] == 0 && [llength $loads] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        odb::dbInst_destroy [$iterm getInst]
+  if {$tie_net ne "NULL"} {
+    $port disconnect
+    set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$tie_net getBTerms]] == 0 && [llength $loads] == 0} {
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
       }
+      odb::dbNet_destroy $tie_net
     }
-    odb::dbNet_destroy $tie_net
   }
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
   $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
@@ -207,7 +216,7 @@ proc distance_to {inst point} {
 set chain_lengths {}
 foreach {clock chains} $scan_chains {
   set flops [dict get $domains $clock]
-  set into_partitions [llength [lmap chain $chains {expr {[llength [partition_entry $chain]] ? $chain : [continue]}}]]
+  set into_partitions [llength [lmap chain $chains {expr {[llength [partition_exit $chain]] ? $chain : [continue]}}]]
 
   # chains of the level's own flops alone, each over a band of them by y
   if {!$into_partitions} {
@@ -226,41 +235,55 @@ foreach {clock chains} $scan_chains {
     continue
   }
 
-  # top segments ahead of the partitions' chains
-  lassign [plan_segments $flops $chains] segments entries lengths anchors
-  set partition_inputs 0
+  # top segments behind the partitions' chains
+  lassign [plan_segments $flops $chains] segments exits lengths anchors
+  set partition_outputs 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       foreach iterm [$inst getITerms] {
-        incr partition_inputs [string match scan_in* [[$iterm getMTerm] getName]]
+        incr partition_outputs [string match scan_out* [[$iterm getMTerm] getName]]
       }
     }
   }
-  set found [llength [lmap entry $entries {expr {[llength $entry] ? 1 : [continue]}}]]
-  if {$found != $partition_inputs} {
-    error "scan stitch: $found chains reach a partition, which have $partition_inputs scan inputs"
+  set found [llength [lmap exit $exits {expr {[llength $exit] ? 1 : [continue]}}]]
+  if {$found != $partition_outputs} {
+    error "scan stitch: $found chains come out of a partition, which have $partition_outputs scan outputs"
   }
-  foreach chain $chains segment $segments entry $entries length $lengths anchor $anchors {
+  foreach chain $chains segment $segments exit $exits length $lengths anchor $anchors {
     set order [serpentine $segment]
-    if {[llength $order] && [distance_to [lindex $order 0] $anchor] < [distance_to [lindex $order end] $anchor]} {
-      set order [lreverse $order]
-    }
-    if {[llength $entry]} {
-      lassign $entry iterm head
-      if {[llength $order]} {
-        $iterm disconnect
-        $iterm connect [stitch $head $order]
-      }
-      set inner "[[$iterm getInst] getName] chain [regexp -inline {\d+} [[$iterm getMTerm] getName]] $length"
-    } else {
-      if {![llength $order]} {
+    if {![llength $order]} {
+      if {![llength $exit]} {
         error "scan stitch: chain $chain has no partition and no flop"
       }
+      dict set chain_lengths $chain $length
+      continue
+    }
+    if {[llength $exit]} {
+      # a segment starts beside the partition's scan output
+      if {[distance_to [lindex $order end] $anchor] < [distance_to [lindex $order 0] $anchor]} {
+        set order [lreverse $order]
+      }
+      lassign $exit iterm head repeaters
+      set port [$block findBTerm scan_out\[$chain\]]
+      $port disconnect
+      foreach inst $repeaters {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && $output ne $head && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+          odb::dbNet_destroy $output
+        }
+      }
+      gate_scan_output $chain [stitch $head $order] [lindex $order end]
+      set inner "[[$iterm getInst] getName] chain [regexp -inline {\d+} [[$iterm getMTerm] getName]] $length + "
+    } else {
+      if {[distance_to [lindex $order 0] $anchor] < [distance_to [lindex $order end] $anchor]} {
+        set order [lreverse $order]
+      }
       gate_scan_output $chain [stitch [$block findNet scan_in\[$chain\]] $order] [lindex $order end]
-      set inner "no partition"
+      set inner ""
     }
     dict set chain_lengths $chain [expr {[llength $order] + $length}]
-    puts "scan stitch: chain $chain on $clock, [llength $order] top flops + $inner, [expr {[llength $order] + $length}] flops"
+    puts "scan stitch: chain $chain on $clock, $inner[llength $order] top flops, [expr {[llength $order] + $length}] flops"
   }
 }
 

@@ -471,7 +471,7 @@ def main():
         counts = ", ".join(f"{count} on {port}" for port, count in sorted(spare_clocks.items()))
         report("spare_clock", True, f"{len(spare_flops)} spare flops on ungated nets of their region's clock ({counts})")
 
-    # scan chains, followed from every scan input port through repeaters
+    # scan chains, followed from every scan input port through repeaters and partitions
     def scan_loads(net, depth=0):
         found = []
         for inst, pin in design.loads(net):
@@ -481,6 +481,12 @@ def main():
                 found.append((inst, pin))
             elif components[inst][0] in repeaters and depth < 16:
                 for output in design.outputs(inst):
+                    found += scan_loads(output, depth + 1)
+            elif masters[components[inst][0]]["class"].startswith("BLOCK") and depth < 16:
+                # a partition's chain k runs from its scan_in[k] to its scan_out[k]
+                match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+                output = design.pin_net.get((inst, f"scan_out[{match.group(1)}]")) if match else None
+                if output:
                     found += scan_loads(output, depth + 1)
         return found
 

@@ -35,7 +35,7 @@ set clock_layers M4-M7
 set top_layer M7
 
 # scan and spares
-# the top's core_clk flops are spread over all 22 core_clk chains, ahead of the partitions'
+# the top's core_clk flops are spread over all 22 core_clk chains, behind the partitions'
 # own chains on 0 to 19, so that every chain comes out near one length
 set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21} ring_clk {22}}
 set spare_share 0.03
@@ -91,12 +91,7 @@ set partition_masters {tex_bank tex_coalescer}
 # both, so each gets a delay cell. With one cell each, scan_in[20] into its first flop still
 # missed hold by 3.1 ps and ring_rst_n missed removal by 0.9 ps at FF in the shift mode (the
 # layout with the status_clear budget), so those two get a second cell in series.
-# Every core_clk chain now starts on a top flop, as chain 20 did, so each of their inputs
-# gets the two cells of scan_in[20].
-set shift_hold_ports {scan_in[22] 1 ring_rst_n 2}
-for {set chain 0} {$chain < 22} {incr chain} {
-  lappend shift_hold_ports scan_in\[$chain\] 2
-}
+set shift_hold_ports {scan_in[20] 2 scan_in[21] 1 scan_in[22] 1 ring_rst_n 2}
 # core_rst_n missed removal at its synchronizer by 14.4 ps at SS in the shift mode (release run
 # of 756d05d), but it also gates l2_req_valid within 450 ps in the functional mode, which a cell
 # at the port would break, so its delay cell stands in front of the synchronizer's reset pins
@@ -119,6 +114,10 @@ set route_overflow_limit 60
 # of 10 ps that repair found 216 endpoints and put in 1,881 cells, whose routing failed; the
 # margin covers the few picoseconds between the flow's extraction and sign-off's.
 set eco_hold_margin 4
+# With the segments behind the partition chains, detailed routing left two L2 fill inputs at
+# -0.6 and -0.1 ps of setup at SS by the router's extraction, which reads those inputs some
+# 5.5 ps better than sign-off, so setup is repaired on the detailed routes too, to this margin.
+set eco_setup_margin 10
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
   crossbar {0 0 [box_x1 u_bank2] [box_y1 u_coalescer]}
