@@ -6,7 +6,8 @@ source [file dirname [info script]]/reports.tcl
 # nets move the leaves' arrivals by up to some 20 ps, so a few paths end below 0. This stage
 # reads the routed database and the parasitics that the extraction session wrote from it,
 # inserts delay cells where hold falls short of the margin, and routes only the nets whose pins
-# changed. Every other cell is locked while the new ones are legalized.
+# changed. Every other cell is locked while the new ones are legalized. Where a level sets a
+# setup margin for it, setup is repaired first in the same way.
 
 read_block_views
 read_stage route
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_setup_margin
 set_dont_use $hold_cells
