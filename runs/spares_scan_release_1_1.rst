@@ -69,9 +69,9 @@ Fix
   that made it overshoot, and the reach rule adds groups where a flop would be left too far.
 * Spare flops take the clock of the nearest functional flop once the flops are legal, so that
   the ring region's ring and core flops are told apart, synchronizer stages left out.
-* Each ``core_clk`` chain through a partition gets a segment of top flops ahead of it, and
+* Each ``core_clk`` chain through a partition gets a segment of top flops behind it, and
   chains 20 and 21 take the rest, all within 1% of the mean (specification, Scan and clock
-  gating). Every ``core_clk`` scan input gets two delay cells for shift hold.
+  gating).
 * The bank adopts the balance pass of its clock tree record and a hold repair on its detailed
   routes, which the top already had.
 
@@ -124,10 +124,19 @@ in are gone: 916 repair buffers against 17,800.
 Found on the way
 ----------------
 
+* The segments first went ahead of the partition chains. Sign-off's equiv and rtl checks of
+  that top then failed on the partitions' scan inputs, which no longer followed the ports in
+  the functional mode::
+
+     fail macros: 20 of 1931 macro inputs differ from the synthesised netlist: u_coalescer/scan_in[0], ...
+
+  The ``[[inserted]]`` entry names top ports only, so the segments now follow the partition
+  chains, and the partitions' scan inputs stay on the ports as in the RTL. The figures of both
+  runs above are from the segments ahead, and the shift check traced those chains.
 * Timing-driven placement had put inverter pairs on three scan inputs of ``u_bank2`` before
   the chains were stitched, so the stitch took those chains for chains without a partition
-  and forked them. It now follows inverters as well as buffers, and stops unless every
-  partition scan input is found.
+  and forked them. The stitch now follows inverters as well as buffers, replaces them with
+  the segment, and stops unless every partition's scan output is found.
 * The repair had rebuilt the inverter pair that drives the bank's stall term and left its
   name on the complement of the full flag. The A1 script read it as the flag, and the A1
   netlist failed equivalence at ``hit_event``. The three nets of the change are now kept as
