@@ -28,7 +28,6 @@ set_input_delay {*}$ring_reference -min 0 $ring_scan_in
 set_output_delay {*}$ring_reference -max 5000 $ring_scan_out
 set_output_delay {*}$ring_reference -min 0 $ring_scan_out
 set_false_path -from [concat $core_scan_in $ring_scan_in]
-set_false_path -to [concat $core_scan_out $ring_scan_out]
 
 # core_rst_n is asserted asynchronously and released through its synchronizer, and every path from it, to the synchronizer clears and inputs and through the port gates, is bounded to one core cycle
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
