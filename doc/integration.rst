@@ -14,29 +14,29 @@ Clocks
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both
 must run while either reset is asserted. In the scan shift mode both run at 100 MHz. The
 clock pins are on the south edge, ``core_clk`` at x = 59.9 um and ``ring_clk`` at
-x = 404.1 um (pin left edges, from the abstract of the release run of commit 81564c6).
+x = 397.5 um (pin left edges, from the abstract of the release run of commit da48e4c).
 
 Each timing view gives the clock insertion delay from the clock pin to the level's own
 registers, as its earliest and latest clock tree path. The chip's tree must balance its
 other sinks against these. The figures are for a rising clock with a 20 ps transition at the
 pin, read from the views that ``make handoff`` built from the layouts of the
-release run of commit 81564c6. The A1 views give the same figures at every level. A partition's figures
+release run of commit da48e4c. The A1 views give the same figures at every level. A partition's figures
 start at its own clock pin.
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             451 to 608   334 to 442   266 to 347
-``ring_clk`` block             277 to 293   205 to 215   163 to 170
-``core_clk`` ``tex_bank``      188 to 292   141 to 208   114 to 163
-``core_clk`` ``tex_coalescer`` 261 to 297   191 to 218   148 to 173
+``core_clk`` block             474 to 653   349 to 475   277 to 377
+``ring_clk`` block             327 to 342   242 to 254   192 to 203
+``core_clk`` ``tex_bank``      188 to 318   143 to 231   116 to 180
+``core_clk`` ``tex_coalescer`` 244 to 285   179 to 208   141 to 165
 ============ ================= ============ ============ ============
 
 The spread on ``core_clk`` at the block includes the partitions' clock pins, which the top's
 tree reaches earlier than its own registers by each partition's insertion delay, and the
-routed skew of the top's own registers (about 80 ps at SS), which is above the top tree's
+routed skew of the top's own registers (75.5 ps at SS), which is above the top tree's
 own 40 ps target and listed as open. The slow view of the block gives ``core_clk`` a
-minimum period of 968.9 ps.
+minimum period of 972.3 ps.
 
 Resets
 ------
@@ -117,11 +117,11 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
    * - west
      - M4, M6
      - ``texel_valid``, ``texel_data``
-     - y 17.2 to 165.0
+     - y 22.0 to 165.0
    * - north of the west leg
      - M5
      - ``l2_*``
-     - x 60.9 to 123.0
+     - x 60.8 to 121.0
    * - south
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``
@@ -129,7 +129,7 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
    * - south
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
-     - x 394.0 to 411.0
+     - x 393.4 to 409.2
    * - east of the south leg
      - none
      -
@@ -139,7 +139,7 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
      -
      -
 
-The spans are read from the block's abstract from the release run of commit 81564c6, pin edge to pin edge.
+The spans are read from the block's abstract from the release run of commit da48e4c, pin edge to pin edge. Against release 1.0 the ``texel_*``, ``l2_*`` and ring pins moved by up to 6.6 um, because the pin placer saw the partitions' new abstracts.
 
 Power
 -----
@@ -159,7 +159,8 @@ Test
 
 The block has 23 scan chains, shifted at 100 MHz, each on one clock. ``scan_en`` enables
 shifting and every clock gate, and ``scan_mode`` holds the test configuration. The chain
-numbering is in *Seine-TEX interface*, Top ports.
+numbering is in *Seine-TEX interface*, Top ports. The 22 ``core_clk`` chains hold 1,028 to
+1,331 flip-flops and the ``ring_clk`` chain 102, so a pattern takes 1,331 shift cycles.
 
 Views delivered
 ---------------
@@ -237,7 +238,7 @@ Status
 ~~~~~~
 
 The views of both steppings and all three levels were built by ``make handoff`` from the
-layouts of the release run of commit 81564c6 and pass the hand-off check: every file is
+layouts of the release run of commit da48e4c and pass the hand-off check: every file is
 present and not empty, every pin of the abstract and port of the netlist is in every
 Liberty view with its direction, the supply pins are there, the three corners differ, the
 latest insertion delay falls from slow to fast, and the manifest matches the files. The

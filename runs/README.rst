@@ -379,6 +379,56 @@ before the clock tree and routing, and are left blank.
      - 0
      - 10,531.1 (82,059 cells, top)
      - `closure_top_reserve_hold.rst`_
+   * - spares sized for the finished layout, crosstalk cures off, top segments ahead of the
+       partition chains
+     - ec6065b
+     - all three levels
+     - GDS; own spare and scan checks: the top's spares at 3.66%, longest chain 1,331
+     - +34.3 top (flow)
+     - 0
+     - +10.5 top at FF (flow)
+     - 8 tracks
+     - 0
+     - 9,486.2 (67,738 cells, top)
+     - `spares_scan_release_1_1.rst`_
+   * - release 1.1 attempt with the segments ahead, make signoff SIGNOFF_RECORD=1 on a clean
+       checkout, stopped after the top
+     - bef3118
+     - all six configurations
+     - GDS; bank and coalescer SIGNOFF PASS; top SIGNOFF FAIL on equiv and rtl (20 partition
+       scan inputs differ from the RTL), so the segments went behind the partitions
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `spares_scan_release_1_1.rst`_
+   * - release 1.1 attempt with the segments behind, stopped after the A1 partitions
+     - ed21154
+     - all six configurations
+     - GDS; five configurations SIGNOFF PASS; top SIGNOFF FAIL on exceptions (the false path
+       to the scan outputs matched no path with scan_en low), moved to the flow's constraints
+     - +23.7 top (sign-off)
+     - 0
+     - +11.2 top (sign-off)
+     -
+     - 0
+     - 9,496.1 (top)
+     - `spares_scan_release_1_1.rst`_
+   * - release 1.1, make signoff SIGNOFF_RECORD=1 on a clean checkout, then make handoff
+     - da48e4c
+     - all six configurations
+     - GDS, whole sign-off runs: all six SIGNOFF PASS; own checks pass but for the clock trees'
+       skew targets (bank 37.1 ps, top 75.5 ps); flat timing passes for both steppings;
+       hand-off passes at all six
+     - +23.9 top, +61.2 bank, +39.4 coalescer (sign-off)
+     - 0
+     - +9.7 top, +13.7 bank, +7.1 coalescer (sign-off)
+     -
+     - 0
+     - 9,517.1 (67,608 cells, top)
+     - `spares_scan_release_1_1.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -396,3 +446,4 @@ before the clock tree and routing, and are left blank.
 .. _eco_a1_top.rst: eco_a1_top.rst
 .. _mutants.rst: mutants.rst
 .. _closure_top_reserve_hold.rst: closure_top_reserve_hold.rst
+.. _spares_scan_release_1_1.rst: spares_scan_release_1_1.rst

@@ -156,16 +156,24 @@ outline). These groups were run, each with its own output folder:
 Sign-off's figures were setup +65.3 ps and hold +13.9 ps, 7 nets rerouted, and no cell
 added, removed, resized or moved.
 
+Release runs
+------------
+
+The release run of 81564c6 made this change on its A0 bank and signed ``tex_bank_a1`` off
+in a whole run (SIGNOFF PASS, setup +65.3 ps, hold +13.9 ps). Release 1.1 laid the bank out
+again. There repair had rebuilt the inverter pair that drives ``u_tag_loop.stall_fill_full``
+and left the name on the complement of the full flag, so the script built the term on the
+wrong polarity, and the A1 netlist failed equivalence at ``hit_event``. The three nets of the
+change are now kept as synthesis wrote them. In the release run of da48e4c the change took
+one spare AOI22 beside the pop logic and rerouted 6 nets, the pop paths kept 153.8 ps of the
+A0 bank's 223.4 ps, and ``tex_bank_a1`` passed its whole sign-off (SIGNOFF PASS, setup
++61.2 ps, hold +13.7 ps).
+
 Not run
 -------
 
-- No whole sign-off run of A1 was made, so gate simulation, coverage, mutants, crossings,
-  grid, antenna, power, IR drop, DRC, LVS and the clock checks are still to run on this
-  layout. Structure passed (6 of 6).
-- The testbench runs with ``+stepping=A1``, which expects the A1 hit count with a full fill
-  table. On the patched RTL the bench check passed 10 of its 16 items, and the six failed
-  runs stop only on the coalescer's sticky STATUS flag, which the bench does not model yet (see
-  ``runs/eco_a1_coalescer.rst``).
 - The synthesis of the patched RTL, which is the sign-off's reference for equiv and guides
   the proofs, reads the A0 constraints with their 880 ps limit, so it is a little stricter
   than A1 needs.
+- Antenna rules were not checked, since the kit has none, and the proofs held scan enable
+  at 0.

@@ -188,6 +188,11 @@ commit 535d655, whose RTL, testbench and flow are those of 81564c6, for example 
 bench and ``STATUS reads 00000000 from a packet taken 3.9 ns after the replay queue filled``
 in the ``registers`` test.
 
+Release 1.1 laid the coalescer out again with its new spare groups. In the release run of
+da48e4c the change took 11 spare gates and the spare flop for the clear register, rerouted 24
+nets, and ``tex_coalescer_a1`` passed its whole sign-off (SIGNOFF PASS, setup +39.4 ps, hold
++7.1 ps), with the spares left unused at 3.49% of the cell area.
+
 Not run
 -------
 

@@ -78,8 +78,9 @@ Fix
 Results
 -------
 
-Flow figures at SS (setup) and FF (hold) on extracted parasitics. The first run used the
-top's growth of release 1.0 (1.28), the second the 1.13 that the first run measured.
+Flow figures at SS (setup) and FF (hold) on extracted parasitics, but where sign-off is
+named. The first run used the top's growth of release 1.0 (1.28), the second and the release
+the 1.13 that the first run measured.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +117,20 @@ top's growth of release 1.0 (1.28), the second the 1.13 that the first run measu
      - 1,331
      - +34.3 / +10.5
      - 77.5
+   * - release 1.1 (da48e4c), segments behind the partitions
+     - 67,608 (9,517.1)
+     - 3.67%
+     - 3.57%
+     - 3.52%
+     - 1,331
+     - +23.9 / +9.7 (sign-off)
+     - 75.5
 
-The shift check flushed all 23 chains of the second run's layout, 102 to 1,331 flops. The
+The shift check flushed all 23 chains of the second run's layout and of the release, 102 to
+1,331 flops. In the release's A1 layouts the spare check counts 12 cells of two top groups as
+used although no change touched them: repair put a buffer on their tie nets, and the check
+takes any input off its group's tie net for a use. Their share left, 3.65%, is therefore
+understated, not overstated. The
 top's hold buffers rose from 6,186 to 7,203, and the cells that the crosstalk repair had put
 in are gone: 916 repair buffers against 17,800.
 
