@@ -52,6 +52,14 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Every scan output of the finished layout leaves through an AND with scan_en, so it is
+# constant in the functional mode, but before layout the partitions drive chains 0 to 19
+# straight to their ports, and those outputs keep the delay that places them on core_clk.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
