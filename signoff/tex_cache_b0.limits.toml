@@ -2,6 +2,7 @@
 # Port budgets are the requirements' own, since the neighbours' delays do not shrink with
 # this block's grade. The 3% static IR budget per rail is split
 # 1.8% to the top and 1.2% to each partition, and each SRAM counts at 6.6 mW at 1.1 GHz.
+# Average power over the workload run is at most 193.1 mW, 10% below B0's 214.6 mW in release 1.2.
 kind = "block"
 kit = "asap7"
 cells = 88000
@@ -94,3 +95,7 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 195364
+
+[[goal]]
+figure = "power_mw"
+max = 193.1
