@@ -17,6 +17,7 @@ include scripts/own_checks.mk
 include scripts/flat_timing.mk
 include eco/eco.mk
 include scripts/b0.mk
+include scripts/power_phases.mk
 include flow/handoff.mk
 
 clean:
