@@ -34,3 +34,24 @@ bench-b0: $(BENCH_BUILD)/b0/Vtex_cache_tb $(BENCH_BUILD)/partition_b0/tex_bank/V
 image-top:
 	mkdir -p doc/images $(BUILD)/images
 	$(call draw,tex_cache,doc/images/tex_cache$(STEP)_routed.png,1600)
+
+# the sram clock gate's assertion must fire on a copy of the RTL whose gates lose the fills
+GATE_BAD_BUILD := $(BENCH_BUILD)/b0_gate_bad
+GATE_BAD_RTL := $(patsubst rtl_b0/%,$(GATE_BAD_BUILD)/rtl/%,$(BENCH_B0_RTL))
+
+$(GATE_BAD_BUILD)/Vtex_cache_tb: $(BENCH_B0_RTL) $(BENCH_MODELS) tb/tex_cache_tb.sv
+	@rm -rf $(GATE_BAD_BUILD) && mkdir -p $(GATE_BAD_BUILD)
+	cp -r rtl_b0 $(GATE_BAD_BUILD)/rtl
+	sed -i 's/\.enable     (ce),/.enable     (ce \& ~we),/' $(GATE_BAD_BUILD)/rtl/common/tex_sram_64x256.sv
+	grep -q 'enable     (ce & ~we)' $(GATE_BAD_BUILD)/rtl/common/tex_sram_64x256.sv
+	$(VERILATOR) $(subst -Irtl/common,-I$(GATE_BAD_BUILD)/rtl/common,$(VERILATOR_FLAGS)) --Mdir $(GATE_BAD_BUILD)/obj \
+		-o ../Vtex_cache_tb $(GATE_BAD_RTL) $(BENCH_MODELS) tb/tex_cache_tb.sv > $(GATE_BAD_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(GATE_BAD_BUILD)/build.log; exit 1; }
+
+.PHONY: bench-b0-gate-bad
+bench-b0-gate-bad: $(GATE_BAD_BUILD)/Vtex_cache_tb
+	@$< +stepping=A1 +test=workload +seed=1 +period_ns=$(B0_PERIOD) +verilator+rand+reset+2 +verilator+seed+1 \
+		> $(GATE_BAD_BUILD)/workload.log 2>&1; \
+	if grep -q 'sram clock gate: no edge in a cycle that expects one' $(GATE_BAD_BUILD)/workload.log; then \
+		echo "FAILS AS IT MUST: $$(grep -m 1 'sram clock gate' $(GATE_BAD_BUILD)/workload.log)"; \
+	else echo "NOT CAUGHT: $$(tail -n 1 $(GATE_BAD_BUILD)/workload.log)"; exit 1; fi

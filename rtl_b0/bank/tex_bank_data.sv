@@ -57,39 +57,43 @@ module tex_bank_data (
   end
 
   tex_sram_64x256 u_way0 (
-    .clk  (clk),
-    .ce   (way_enable[0]),
-    .we   (way_fill[0]),
-    .addr (way_addr[0]),
-    .wdata(fill_data_q),
-    .rdata(way_rdata[0])
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (way_enable[0]),
+    .we     (way_fill[0]),
+    .addr   (way_addr[0]),
+    .wdata  (fill_data_q),
+    .rdata  (way_rdata[0])
   );
 
   tex_sram_64x256 u_way1 (
-    .clk  (clk),
-    .ce   (way_enable[1]),
-    .we   (way_fill[1]),
-    .addr (way_addr[1]),
-    .wdata(fill_data_q),
-    .rdata(way_rdata[1])
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (way_enable[1]),
+    .we     (way_fill[1]),
+    .addr   (way_addr[1]),
+    .wdata  (fill_data_q),
+    .rdata  (way_rdata[1])
   );
 
   tex_sram_64x256 u_way2 (
-    .clk  (clk),
-    .ce   (way_enable[2]),
-    .we   (way_fill[2]),
-    .addr (way_addr[2]),
-    .wdata(fill_data_q),
-    .rdata(way_rdata[2])
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (way_enable[2]),
+    .we     (way_fill[2]),
+    .addr   (way_addr[2]),
+    .wdata  (fill_data_q),
+    .rdata  (way_rdata[2])
   );
 
   tex_sram_64x256 u_way3 (
-    .clk  (clk),
-    .ce   (way_enable[3]),
-    .we   (way_fill[3]),
-    .addr (way_addr[3]),
-    .wdata(fill_data_q),
-    .rdata(way_rdata[3])
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (way_enable[3]),
+    .we     (way_fill[3]),
+    .addr   (way_addr[3]),
+    .wdata  (fill_data_q),
+    .rdata  (way_rdata[3])
   );
 
   // read stage
