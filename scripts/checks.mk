@@ -50,6 +50,12 @@ RELEASE_HASHES ?= runs/release_1_1.sha256
 check-release-hashes: scripts/release_hashes.py $(RELEASE_HASHES)
 	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES)
 
+# the synthesized A0 and A1 netlists alone, which a change to a shared script or to synthesis
+# would move at once
+.PHONY: check-release-netlists
+check-release-netlists: scripts/release_hashes.py $(RELEASE_HASHES) synth synth-a1-tex_bank synth-a1-tex_coalescer
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) --kinds synth
+
 # The check must pass equal files and a GDS whose time stamps alone differ, and reject a
 # changed DEF, a changed box in a GDS, a truncated GDS, a missing file and an unparsed line,
 # on small stand-in build folders.
@@ -77,7 +83,9 @@ check-release-hashes-bad: scripts/release_hashes.py tests/cases/release_hashes/m
 	$(call hash_reject,$(hash_case)/truncated,truncated,a0 tex_coalescer gds)
 	@$(hash_make) --out $(hash_case)/missing && rm $(hash_case)/missing/tex_cache_a1/final/tex_cache.gds
 	$(call hash_reject,$(hash_case)/missing,missing,a1 tex_cache gds)
+	@$(hash_make) --out $(hash_case)/netlist && echo changed >> $(hash_case)/netlist/tex_bank_a1/synth/tex_bank.v
+	$(call hash_reject,$(hash_case)/netlist --kinds synth,netlist,a1 tex_bank synth)
 	@(cat $(hash_case)/list.sha256; echo "not a hash line") > $(hash_case)/unparsed.sha256
 	@if python3 scripts/release_hashes.py check --build $(hash_case)/release --against $(hash_case)/unparsed.sha256 > $(hash_case)/unparsed.log; then \
 		cat $(hash_case)/unparsed.log; echo "check-release-hashes-bad: an unparsed line passed"; exit 1; fi
-	@echo "check-release-hashes-bad: equal files and other time stamps passed; a changed DEF, a changed GDS box, a truncated GDS, a missing file and an unparsed line failed"
+	@echo "check-release-hashes-bad: equal files and other time stamps passed; a changed DEF, a changed GDS box, a truncated GDS, a missing file, a changed netlist among the netlists alone and an unparsed line failed"

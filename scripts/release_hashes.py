@@ -83,7 +83,7 @@ def write(build):
     return 1 if failed else 0
 
 
-def check(build, listing):
+def check(build, listing, kinds=None):
     expected = {}
     with open(listing) as handle:
         for number, line in enumerate(handle, 1):
@@ -94,9 +94,11 @@ def check(build, listing):
                 print(f"FAIL {listing}:{number}: unparsed line: {line.rstrip()}")
                 return 1
             digest, stepping, level, kind, rel = fields
-            expected[(stepping, level, kind)] = (digest, rel)
+            if kinds is None or kind in kinds:
+                expected[(stepping, level, kind)] = (digest, rel)
+    files = [entry for entry in release_files() if kinds is None or entry[2] in kinds]
     failures = 0
-    for stepping, level, kind, rel in release_files():
+    for stepping, level, kind, rel in files:
         key = (stepping, level, kind)
         if key not in expected:
             print(f"FAIL {stepping} {level} {kind}: not in {listing}")
@@ -119,12 +121,12 @@ def check(build, listing):
             failures += 1
         else:
             print(f"PASS {stepping} {level} {kind}: {listed_rel} {found[:16]}")
-    extra = set(expected) - {(s, l, k) for s, l, k, _ in release_files()}
+    extra = set(expected) - {(s, l, k) for s, l, k, _ in files}
     for key in sorted(extra):
         print(f"FAIL {' '.join(key)}: listed but not a release file")
         failures += 1
-    print(f"{failures} of {len(release_files())} files differ or are missing" if failures
-          else f"all {len(release_files())} files equal the release")
+    print(f"{failures} of {len(files)} files differ or are missing" if failures
+          else f"all {len(files)} files equal the release")
     return 1 if failures else 0
 
 
@@ -133,12 +135,13 @@ def main():
     parser.add_argument("action", choices=("write", "check"))
     parser.add_argument("--build", required=True, help="build folder holding the layouts")
     parser.add_argument("--against", help="the release's list, for 'check'")
+    parser.add_argument("--kinds", nargs="+", choices=("synth", "def", "gds"), help="check only these kinds of file")
     args = parser.parse_args()
     if args.action == "write":
         return write(args.build)
     if not args.against:
         parser.error("check needs --against")
-    return check(args.build, args.against)
+    return check(args.build, args.against, args.kinds)
 
 
 if __name__ == "__main__":

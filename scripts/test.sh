@@ -52,6 +52,7 @@ step bench-partitions make bench-partitions
 step bench-a1 make bench-a1
 step bench-a1-bad make bench-a1-bad
 step synthesis make synth
+step release-netlists make check-release-netlists
 step place-tex_bank make place-tex_bank
 step equivalence-tex_bank make equivalence-tex_bank
 step floorplan-check make check-floorplan
@@ -79,6 +80,7 @@ for level in tex_bank tex_coalescer tex_cache; do
   eval "pid_$level=$!"
 done
 step bench-b0 make bench-b0
+step bench-b0-gate-bad make bench-b0-gate-bad
 step synthesis-b0 make b0-synth
 for level in tex_bank tex_coalescer tex_cache; do
   eval "wait \$pid_$level"
