@@ -1,4 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [info script]]
 set lib_dir $platform/lib/NLDM
 set level $::env(LEVEL)
 set stage_dir $::env(STAGE_DIR)
@@ -116,6 +117,44 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# routed parasitics
+# A level that sets signoff_extraction has its routed layouts extracted from the saved DEF by
+# OpenROAD's own extractor, which sign-off runs. The layout tool's extraction spreads a wire's
+# coupling along its length, where OpenROAD's puts a straight segment's coupling on its far
+# node, so long nets read faster in the flow than at sign-off.
+proc signoff_extraction_on {} {
+  return [expr {[info exists ::signoff_extraction] && $::signoff_extraction}]
+}
+
+proc extract_routed {def spef} {
+  global platform tech_lef cell_lefs flow_dir
+  if {[signoff_extraction_on]} {
+    set ::env(EXTRACT_LEFS) [concat [list $tech_lef] $cell_lefs $::env(FINAL_LEFS)]
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec {*}$::env(EXTRACT_TOOL) $flow_dir/extract_openroad.tcl >& [file rootname $spef]_extract.log
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick as they are read. Read before the parasitics, they pick it by arrivals
+# without wires, so a level that sets signoff_extraction reads them once more.
+proc read_routed_parasitics {spef} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  if {[signoff_extraction_on]} {
+    read_constraints
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
 }
 
 proc set_layers {} {

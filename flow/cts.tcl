@@ -48,11 +48,31 @@ if {[llength $::env(PARTITION_VIEWS)] > 0} {
 # The tree builder would give the SRAM clock pins a macro tree of their own, clocked well
 # ahead of the registers, so they are taken off the clock net here and hung on the
 # register tree once it stands.
+# Where each sram has a clock gate of its own (sram_clock_gates), the gate leaves the tree
+# with it and the sram stays on the gate's output, so the gate takes the sram's place below.
+if {![info exists sram_clock_gates]} {
+  set sram_clock_gates 0
+}
+if {![info exists sram_hoist_steps]} {
+  set sram_hoist_steps 4
+}
 set held_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set pin [$inst findITerm clk]
-    lappend held_srams [list $pin [$pin getNet]]
+    set gate ""
+    if {$sram_clock_gates} {
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq ""} {
+        error "cts: no clock gate drives [$inst getName]/clk"
+      }
+      set pin [$gate findITerm CLK]
+    }
+    lappend held_srams [list $pin [$pin getNet] $gate [$inst findITerm clk]]
     $pin disconnect
   }
 }
@@ -113,8 +133,8 @@ proc iterm_center {iterm} {
 set sram_count 0
 set sram_buffers {}
 foreach held $held_srams {
-  lassign $held pin root_net
-  lassign [iterm_center $pin] pin_x pin_y
+  lassign $held pin root_net gate sram_pin
+  lassign [iterm_center $sram_pin] pin_x pin_y
   set best ""
   set best_distance 1e9
   foreach leaf [leaf_nets $root_net] {
@@ -134,10 +154,26 @@ foreach held $held_srams {
   }
   set feed [[[$best getInst] findITerm A] getNet]
   $pin connect $feed
-  set buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [[$pin getInst] getName]/clk] \
-    -location [list [expr {$pin_x - 2.0}] $pin_y] \
-    -buffer_name clkbuf_sram_$sram_count -net_name clknet_sram_$sram_count]
-  lappend sram_buffers [list $pin [[ord::get_db_block] findInst [get_full_name $buffer]]]
+  set sram_name [[$sram_pin getInst] getName]
+  if {$gate eq ""} {
+    set buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins $sram_name/clk] \
+      -location [list [expr {$pin_x - 2.0}] $pin_y] \
+      -buffer_name clkbuf_sram_$sram_count -net_name clknet_sram_$sram_count]
+    set input [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+  } else {
+    # The gate sits beside the sram pin and drives it through a buffer sized for the pin.
+    # Its branch leaves the tree by a feed buffer beside the driver of the net it hangs on,
+    # so that the long wire to the sram loads that buffer and not the shared tree net.
+    $gate setLocation [expr {round(($pin_x - 4.0) * $dbu)}] [expr {round($pin_y * $dbu)}]
+    insert_buffer -buffer_cell $sram_gate_driver -load_pins [get_pins $sram_name/clk] \
+      -location [list [expr {$pin_x - 2.0}] $pin_y] \
+      -buffer_name clkbuf_sram_$sram_count -net_name clknet_sram_$sram_count
+    set feed_buffer [insert_buffer -buffer_cell $sram_gate_feed -load_pins [get_pins [$gate getName]/CLK] \
+      -location [iterm_center [net_driver $feed]] \
+      -buffer_name clkbuf_sram_feed_$sram_count -net_name clknet_sram_feed_$sram_count]
+    set input [[[ord::get_db_block] findInst [get_full_name $feed_buffer]] findITerm A]
+  }
+  lappend sram_buffers [list $sram_pin $input [expr {$gate ne ""}]]
   incr sram_count
 }
 
@@ -147,11 +183,10 @@ estimate_parasitics -placement
 set clock_name [get_name [lindex [all_clocks] 0]]
 set register_mean [insertion_delay $clock_name [lindex $corners 0]]
 foreach entry $sram_buffers {
-  lassign $entry pin buffer
+  lassign $entry pin input follow
   set sram_pin [get_pins [[$pin getInst] getName]/clk]
-  for {set step 0} {$step < 4} {incr step} {
+  for {set step 0} {$step < $sram_hoist_steps} {incr step} {
     set lead [expr {$register_mean - [clock_arrival $sram_pin [lindex $corners 0] $clock_name]}]
-    set input [$buffer findITerm A]
     set driver [net_driver [$input getNet]]
     if {$lead >= $sram_clock_lead || $driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
       break
@@ -159,6 +194,11 @@ foreach entry $sram_buffers {
     set parent [[[$driver getInst] findITerm A] getNet]
     $input disconnect
     $input connect $parent
+    set parent_driver [net_driver $parent]
+    if {$follow && $parent_driver ne ""} {
+      lassign [iterm_center $parent_driver] x y
+      [$input getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
     estimate_parasitics -placement
   }
   puts "cts: [[$pin getInst] getName]/clk from [[$input getNet] getName], [format %.1f $lead] ps ahead of the registers"
@@ -360,6 +400,25 @@ proc size_step {inst direction} {
 # lie off the mean are moved once the srams are on the tree.
 if {[info exists clock_balance_limit]} {
   balance_subtrees [list [[$block findBTerm $clock_name] getNet]] $clock_balance_limit 6
+}
+
+# A tree that comes out short of its insertion delay gets delay cells at its root, which
+# move every register and SRAM pin alike.
+if {[info exists clock_root_delay_cells]} {
+  set delay_count 0
+  foreach cell $clock_root_delay_cells {
+    set root_loads {}
+    foreach iterm [[[$block findBTerm $clock_name] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [iterm_center $iterm] x y
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $root_loads -location [list $x $y] \
+      -buffer_name clkbuf_root_delay_$delay_count -net_name clknet_root_delay_$delay_count
+    incr delay_count
+  }
+  estimate_parasitics -placement
 }
 
 # timing with the tree

@@ -4,5 +4,4 @@ source [file dirname [info script]]/common.tcl
 # router's patches from the database that it reads, and the next stage edits that database
 read_stage route
 file mkdir $stage_dir
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
+extract_routed $::env(BUILD_DIR)/$level/route/$level.def $stage_dir/routed.spef

@@ -30,11 +30,8 @@ if {$level in $::env(PARTITIONS)} {
 }
 
 # extracted timing at every corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/$level.spef
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/$level.spef
-}
+extract_routed $stage_dir/$level.def $stage_dir/$level.spef
+read_routed_parasitics $stage_dir/$level.spef
 report_stage "final"
 report_clocks "final"
 report_figures

@@ -89,10 +89,16 @@ foreach port [get_ports *] {
     lappend other_pins $port
   }
 }
-set_io_pin_constraint -pin_names $response_pins -region left:0-$response_top
-set_io_pin_constraint -pin_names $other_pins -region left:$response_top-$die_uy
-place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
-  -corner_avoidance $core_margin
+# A stepping whose top was closed against a pin order keeps it from a pin file, since the
+# pin placer follows the netlist and a changed netlist moves the pins.
+if {[info exists pin_placement_file]} {
+  source $pin_placement_file
+} else {
+  set_io_pin_constraint -pin_names $response_pins -region left:0-$response_top
+  set_io_pin_constraint -pin_names $other_pins -region left:$response_top-$die_uy
+  place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
+    -corner_avoidance $core_margin
+}
 
 source [file dirname [info script]]/scan_swap.tcl
 connect_supplies

@@ -1,6 +1,8 @@
 FLOW_LEVELS := tex_bank tex_coalescer tex_cache
 PARTITIONS := tex_bank tex_coalescer
 IMAGE_TOOL ?= openroad -no_splash -exit
+# the extraction that sign-off runs, for a level whose settings set signoff_extraction
+EXTRACT_TOOL ?= openroad -no_splash -exit
 
 ifndef LAYOUT_TOOL
 include tools/layout.mk
@@ -26,7 +28,8 @@ block_lefs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUIL
 block_libs = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lib))
 
 floorplan_inputs = $(NETLIST_$(1)) $(call level_sdcs,$(1)) flow/common.tcl $(LAYOUT_HOOKS) $(call settings_file,$(1)) \
-	flow/floorplan_$(1).tcl $(call pdn_script,$(1)) flow/scan_swap.tcl $(call block_lefs,$(1)) $(call block_libs,$(1))
+	flow/floorplan_$(1).tcl $(call pdn_script,$(1)) flow/scan_swap.tcl $(call block_lefs,$(1)) $(call block_libs,$(1)) \
+	$(wildcard flow/pins/$(1)$(STEP).tcl)
 # the top's scan segments are sized by the partitions' own chain lengths
 block_chains = $(if $(filter $(1),$(PARTITIONS)),,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/place/scan_chains.txt))
 place_inputs = $(BUILD)/$(1)/floorplan/$(1).odb $(call level_sdcs,$(1)) flow/common.tcl $(call settings_file,$(1)) \
@@ -105,13 +108,13 @@ route_inputs = $(BUILD)/$(1)/cts/$(1).odb flow/route.tcl $(call late_inputs,$(1)
 # the levels whose routed database gets hold repair on its detailed routes before it is finished
 HOLD_ECO_LEVELS := tex_bank tex_cache
 routed_stage = $(if $(filter $(1),$(HOLD_ECO_LEVELS)),eco,route)
-eco_inputs = $(BUILD)/$(1)/route/$(1).odb flow/extract.tcl flow/hold_eco.tcl $(call late_inputs,$(1))
-finish_inputs = $(BUILD)/$(1)/$(call routed_stage,$(1))/$(1).odb flow/finish.tcl $(call late_inputs,$(1))
+eco_inputs = $(BUILD)/$(1)/route/$(1).odb flow/extract.tcl flow/extract_openroad.tcl flow/hold_eco.tcl $(call late_inputs,$(1))
+finish_inputs = $(BUILD)/$(1)/$(call routed_stage,$(1))/$(1).odb flow/finish.tcl flow/extract_openroad.tcl $(call late_inputs,$(1))
 gds_inputs = $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call final_lefs,$(1)) $(call final_gds,$(1))
 views_inputs = $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef flow/views.tcl flow/common.tcl \
 	$(call settings_file,$(1)) $(call level_sdcs,$(1))
 
-late_environment = $(call layout_environment,$(1),$(2)) CORNERS="$(CORNERS)" PARTITIONS="$(PARTITIONS)" \
+late_environment = $(call layout_environment,$(1),$(2)) CORNERS="$(CORNERS)" PARTITIONS="$(PARTITIONS)" EXTRACT_TOOL="$(EXTRACT_TOOL)" \
 	PARTITION_VIEWS="$(call partition_views,$(1))" PLACED_LEFS="$(call block_lefs,$(1))" FINAL_LEFS="$(call final_lefs,$(1))"
 route_tool = $(if $(filter $(1),$(PARTITIONS)),$(LAYOUT_TOOL),$(LAYOUT_TOOL_WIDE))
 

@@ -18,9 +18,7 @@ set_layers
 set block [ord::get_db_block]
 file mkdir $stage_dir
 file delete $stage_dir/timing.txt
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/routed.spef
-}
+read_routed_parasitics $stage_dir/routed.spef
 report_stage "routed, extracted"
 
 # cells before the change, with their masters, places and placement status

@@ -32,15 +32,17 @@ if {$path_stage eq "place"} {
   }
   global_route -allow_congestion
   estimate_parasitics -global_routing
+  if {[signoff_extraction_on]} {
+    read_sdc $::env(SDC)
+    estimate_parasitics -global_routing
+  }
 } elseif {$path_stage eq "final"} {
   read_block_views
   read_stage final
   set ::clock_tree_built 1
   read_constraints
   set_layers
-  foreach corner $corners {
-    read_spef -corner $corner $::env(BUILD_DIR)/$level/final/$level.spef
-  }
+  read_routed_parasitics $::env(BUILD_DIR)/$level/final/$level.spef
 } else {
   error "path_classes: PATH_STAGE must be place, global_route or final, not $path_stage"
 }

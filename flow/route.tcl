@@ -22,6 +22,11 @@ foreach {layer adjustment} $route_adjustments {
 file delete $stage_dir/congestion.rpt
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+# the port reference is picked again on the routes' parasitics, as in the later stages
+if {[signoff_extraction_on]} {
+  read_sdc $::env(SDC)
+  estimate_parasitics -global_routing
+}
 report_stage "global route"
 set congested [expr {[file exists $stage_dir/congestion.rpt] ? [count_violations $stage_dir/congestion.rpt] : 0}]
 set overflow [expr {[file exists $stage_dir/congestion.rpt] ? [overflow_tracks $stage_dir/congestion.rpt] : 0}]
@@ -113,7 +118,15 @@ if {$overflow > $route_overflow_limit} {
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+# Sign-off checks the slew of nets that case analysis holds, which repair passes over, so
+# the ports that a level names lose their case analysis while its nets are repaired.
+if {[info exists repair_held_ports]} {
+  unset_case_analysis [get_ports $repair_held_ports]
+  repair_design
+  read_sdc $::env(SDC)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin

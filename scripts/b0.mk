@@ -55,3 +55,10 @@ bench-b0-gate-bad: $(GATE_BAD_BUILD)/Vtex_cache_tb
 	if grep -q 'sram clock gate: no edge in a cycle that expects one' $(GATE_BAD_BUILD)/workload.log; then \
 		echo "FAILS AS IT MUST: $$(grep -m 1 'sram clock gate' $(GATE_BAD_BUILD)/workload.log)"; \
 	else echo "NOT CAUGHT: $$(tail -n 1 $(GATE_BAD_BUILD)/workload.log)"; exit 1; fi
+
+# B0's bank pins, frozen from a build folder of release 1.2 (PIN_SOURCE=that folder's b0)
+.PHONY: b0-pin-file
+b0-pin-file: scripts/pin_placement.py
+	@[ -n "$(PIN_SOURCE)" ] || { echo "b0-pin-file: give PIN_SOURCE, a B0 build folder of release 1.2"; exit 1; }
+	python3 scripts/pin_placement.py $(PIN_SOURCE)/tex_bank/floorplan/tex_bank.def \
+		--source "the B0 bank floorplan of release 1.2 (release run of d20477a)" > flow/pins/tex_bank_b0.tcl

@@ -19,6 +19,9 @@ set pin_layers_vertical_edges {M4}
 set pin_layers_horizontal_edges {M5}
 # the response pins take the south end of the west edge, and the north end once mirrored
 set response_pin_span 0.3
+# B0's top was closed against release 1.2's bank pins, which the SRAM clock gates would
+# otherwise move
+set pin_placement_file [file dirname [info script]]/../pins/tex_bank_b0.tcl
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_layer M6
@@ -74,10 +77,24 @@ set port_hold_setup_reserve 130
 
 # srams are clocked this far ahead of the registers at the slow corner
 set sram_clock_lead 30
+# Each sram has a clock gate of its own in B0, enabled by its ce, because the memory's view
+# charges every clock edge. The tree stage hangs the gate where the sram's buffer went, and
+# the gate drives the 25 fF clock pin through this buffer.
+set sram_clock_gates 1
+set sram_gate_driver BUFx6f_ASAP7_75t_R
+set sram_gate_feed BUFx12f_ASAP7_75t_R
+# the gate and its buffer take about two tree stages, so the hookup may climb further
+set sram_hoist_steps 8
+# With the gates' feed buffers off the shared tree nets, the tree came out at 247 to 268 ps
+# after routing, short of its 270 ps floor, so its root takes two delay cells.
+set clock_root_delay_cells {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # global and detailed route
 set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
 set route_setup_margin 60
+# The scan enable's buffers to the fill data register were left 2 to 3% over the slew limit
+# at sign-off, since case analysis holds scan_en in the flow and repair passed them over.
+set repair_held_ports {scan_en}
 set route_overflow_limit 10
 # Detailed routing of the clock nets took hold at FF from +9.2 ps on the global routes to
 # -16.8 ps, and from +0.5 to -8.3 ps with the balanced tree, so hold is repaired once more on
@@ -87,6 +104,10 @@ set eco_hold_margin 10
 # sign-off, on the fill_data inputs behind their hold cells, so setup is repaired on the detailed
 # routes as well, to this margin.
 set eco_setup_margin 20
+# The detailed routes are extracted as sign-off extracts them. The layout tool's extraction
+# read the fill_data inputs up to 14.7 ps better than sign-off (release 1.2), since their
+# input buffers stand 16 to 85 um from the pins, at the end of long straight wires.
+set signoff_extraction 1
 # regions whose track use global routing reports, found from the placed srams
 set route_regions {
   logic {0 0 [box_x1 u_data.u_way0.u_ram] [box_y2 u_data.u_way0.u_ram]}

@@ -125,6 +125,9 @@ set eco_hold_margin 4
 # -0.6 and -0.1 ps of setup at SS by the router's extraction, which reads those inputs some
 # 5.5 ps better than sign-off, so setup is repaired on the detailed routes too, to this margin.
 set eco_setup_margin 25
+# The detailed routes are extracted as sign-off extracts them, and the port reference is
+# picked again on their parasitics, which moved every L2 input by 2 ps (release 1.2).
+set signoff_extraction 1
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
   crossbar {0 0 [box_x1 u_bank2] [box_y1 u_coalescer]}
