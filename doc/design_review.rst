@@ -175,6 +175,116 @@ the second build ``bench-replay16`` is the same testbench with ``REPLAY_ENTRIES`
 
 Findings 15 to 19 come from the work on release 1.2.
 
+Power recovery of B0
+--------------------
+
+Before the power of B0 was recovered, its plan went through a review of the same kind, whose
+findings P1 to P6 are below. Findings 20 to 25 come from the work itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree stage takes each SRAM clock pin off its net and hangs it back on the register
+       tree with a buffer of its own, 30 ps ahead of the registers' mean, for the SRAM inputs'
+       50 ps of hold. With a gate in the RTL the held net is the gate's output and the stage
+       finds no leaf, and balancing the gated pins with the registers would give up the 30 ps.
+     - serious
+     - The gate takes the SRAM's place at the hookup, beside the SRAM pin, drives it through a
+       ``BUFx6f`` and climbs the tree until the pin leads by 30 ps. The SRAM pins stay out of
+       the register skew.
+     - the bank's tree stage on B0 (leads in ``runs/b0_power.rst``), hold of
+       ``tex_bank_b0`` at sign-off, ``check-clock-tree-tex_bank`` on B0
+   * - P2
+     - The gate's latch needs its enable 55 to 79 ps before its clock edge at SS, which comes
+       well ahead of the SRAM's. An enable from a cycle earlier cannot know the way of a
+       read, which comes from the tag compare.
+     - serious
+     - The enable is the SRAM's ``ce`` itself, an assertion in the SRAM wrapper requires one
+       SRAM edge in each ``ce`` cycle and none otherwise, and the enable path is timed and
+       repaired like any other.
+     - ``bench-b0`` (the assertion in every run), ``bench-b0-gate-bad`` (fires on a gate
+       that loses the fills), sign-off ``gatesim``, ``equiv``, ``rtl`` and gating slack of
+       ``tex_bank_b0``
+   * - P3
+     - Sign-off's figure is the average over the whole workload run, not peak power, and the
+       gate saves more in idle cycles than at peak.
+     - serious
+     - The figure is named the workload's average, ``workload_ns`` is recorded, and the
+       saving is estimated and measured per phase of the run.
+     - ``runs/b0_power.rst``, ``make b0-power-phases``
+   * - P4
+     - The tree, port and flow scripts serve every stepping, so a change there would move
+       A0's and A1's layouts.
+     - serious
+     - Every change sits behind a setting that only B0's settings files set, with today's
+       behaviour as the default.
+     - ``check-release-netlists`` in CI, ``check-release-hashes`` in the release run
+   * - P5
+     - The goal needs 21.5 mW, while downsizing and smaller trees would spend the bank's
+       thin setup and hold margins.
+     - serious
+     - The gate was built and measured first, and the breakdown after it meets the goal, so
+       no other remedy was taken.
+     - ``runs/b0_power.rst``
+   * - P6
+     - The top's relay, delay, window and texel registers are already gated, a fill can
+       enable a second way in a cycle, and the hold-cell count of 1,823 is the tree stage's.
+     - minor
+     - The plan was corrected.
+     - none needed, a statement in the documents
+   * - 20
+     - Hung on the tree as A0's SRAM buffers are, the gates climbed to the first tree levels,
+       and their long wires to the SRAMs slowed those shared nets: the bank's register skew
+       rose from 22 to 57 ps after the tree.
+     - serious
+     - Each gate's branch leaves the tree through a feed buffer placed beside the driver of
+       the tree net that it joins. The skew after the tree fell to 15 ps.
+     - ``check-clock-tree-tex_bank`` on B0
+   * - 21
+     - The scan enable's inverters to the fill data register were 2 to 3% over the slew
+       limit at sign-off, because case analysis holds ``scan_en`` in the flow and repair
+       passed those nets over.
+     - minor
+     - B0's bank repairs the nets of ``scan_en`` on the global routes without its case
+       analysis.
+     - sign-off ``electrical`` of ``tex_bank_b0``
+   * - 22
+     - The flow read the bank's fill inputs up to 14.7 ps better than sign-off. Its
+       extraction spreads a long straight wire's capacitance along it, where sign-off's puts
+       most of it at the far end, and the constraints picked the port reference register
+       before any parasitics were read.
+     - minor
+     - B0's detailed routes are extracted by the extractor that sign-off runs, and the
+       constraints are read again on the parasitics at every routed stage. The margins stay.
+     - ``runs/b0_extraction_gap.rst``
+   * - 23
+     - The pin placer follows the netlist, so the gates moved the bank's pins, and with them
+       the top's placement, away from the pin order that B0's top had been closed against.
+     - minor
+     - B0's bank takes release 1.2's pins from a pin file written by
+       ``scripts/pin_placement.py``.
+     - ``check-floorplan`` on B0, sign-off of ``tex_cache_b0``
+   * - 24
+     - With the gates' branches off the shared tree nets, the bank's tree came out at 268 ps
+       after routing, under its 270 ps floor.
+     - minor
+     - The bank's tree takes a delay cell at its root, which moves every sink alike.
+     - ``check-clock-tree-tex_bank`` on B0
+   * - 25
+     - The record of release 1.2 gave -150.4 ps for the B0 top's global route in the route
+       stage and -122.6 ps in the path-class run.
+     - minor
+     - Both scripts read -150.4 ps on release 1.2's database, so the -122.6 ps was read on
+       another clock-tree database, which is not kept. No change.
+     - ``runs/b0_extraction_gap.rst``
+
 Findings 5 and 13 are held by the floorplan check on every placed top. Their route-level
 run is the top's floorplan record (``runs/layout_top_floorplan.rst``). On the 410 um outline
 the first global route left 51,328 tracks over capacity, with the 12 um west channel at 94%

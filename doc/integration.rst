@@ -234,10 +234,11 @@ block, which reads the banks' views, rests on that model and is an estimate. The
 
 The kit's platform gives one set of extraction rules for every corner, so each level has a
 single SPEF, extracted with those rules in the flow's last stage and read at all three
-corners. The block's SPEF holds only the top's own nets. Flat timing reads each partition's
-SPEF for its instances (``u_bank0`` to ``u_bank3``, ``u_coalescer``), and the block's
-netlist instantiates the modules ``tex_bank`` and ``tex_coalescer`` from the partitions'
-netlists.
+corners. B0's bank and block are extracted there by OpenROAD's extractor, the one that
+sign-off runs. The block's SPEF holds only the top's own nets. Flat timing reads each
+partition's SPEF for its instances (``u_bank0`` to ``u_bank3``, ``u_coalescer``), and the
+block's netlist instantiates the modules ``tex_bank`` and ``tex_coalescer`` from the
+partitions' netlists.
 
 Each SDC is written by the timing tool from the level's constraints of that mode, after the
 routed layout and its SPEF are read at the slow and fast corners. Its port delays refer to

@@ -685,9 +685,40 @@ Layout settings
 The bank keeps no reserve on the tag compare's hit and sector-valid paths, since the stall
 term that the reserve was for is in B0's RTL. Repair on the routes keeps a margin where the
 flow's own extraction read the finished layout better than sign-off: 25 ps at the top, on the
-routes and on the detailed routes, and 20 ps on the bank's detailed routes. The tie net of
-every spare group is held from repair together with the spare cells, so that each spare
-input stays on its group's tie cell.
+routes and on the detailed routes, and 20 ps on the bank's detailed routes. The bank's and the
+top's detailed routes are extracted by OpenROAD's extractor, which sign-off runs, and their
+port references are picked once those parasitics are read, so the flow reads the input ports
+as sign-off does. The margins date from before that change and are kept. The bank's pins
+are those of release 1.2, read from a pin file, because the pin placer follows the netlist
+and B0's top was closed against them. The bank's global-route repair also covers the nets
+of ``scan_en``, whose case analysis would otherwise keep them from repair.
+The tie net of every spare group is held from repair together with the spare cells, so that
+each spare input stays on its group's tie cell.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM's timing view charges 1.345 pJ on each edge of its clock whether or not ``ce`` is
+high, so an idle SRAM cost B0 about 3.0 mW at 909 ps, and the 16 SRAMs some 47 mW of the
+block's power over the workload run. In B0 each SRAM therefore takes its clock through a gate
+of its own inside ``tex_sram_64x256``, enabled by exactly the ``ce`` of that SRAM, with the
+test enable on ``scan_en`` so that the SRAMs are clocked in shift. The enable is not taken
+from a cycle earlier, because the way of a read comes from the tag compare of the cycle
+before. After reset every ``ce`` is low, and an SRAM sees no edge until its first access. An
+assertion in the wrapper requires one edge at the SRAM in each cycle with ``ce`` high and none
+in any other.
+
+The flow hangs each SRAM's gate where A0 hangs the SRAM's own buffer. The gate is placed
+beside the SRAM's clock pin and drives it through a ``BUFx6f``, sized for the 25 fF pin, and
+its branch leaves the register tree through a feed buffer placed beside the driver of the
+tree net that it joins. The branch climbs the tree until the SRAM pin is clocked at least
+30 ps ahead of the registers' mean at SS, as in A0, so the SRAM inputs keep their hold. The
+feed buffer keeps the long wire to the SRAM off the shared tree net, whose other loads would
+otherwise be slowed. The SRAM pins and the gates stay out of the register skew. The tree of
+the gated bank is shorter than A0's, so two ``BUFx12f`` at its root bring its insertion
+delay back into 300 ps within 30 ps. The gate's
+latch needs its enable about 100 ps before its own clock edge at SS, which comes about 95 ps
+before the SRAM's, and that path is timed and repaired like any other.
 
 Derived sizes and margins
 -------------------------

@@ -478,6 +478,18 @@ before the clock tree and routing, and are left blank.
      - 0
      - 9,391.2 (66,931 cells, B0 top)
      - `b0_speed_grade.rst`_
+   * - B0 finish stage with sign-off's extraction, on copies of the release 1.2 routed
+       databases
+     - d20477a databases
+     - tex_bank, tex_cache (B0)
+     - finished database (finish stage only); port paths within 1.1 ps of sign-off
+     - +2.1 bank, +27.5 top (flow, against +1.9 and +27.9 at sign-off)
+     - 0
+     - +2.4 bank, +3.9 top (flow, FF)
+     -
+     -
+     -
+     - `b0_extraction_gap.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -497,3 +509,4 @@ before the clock tree and routing, and are left blank.
 .. _closure_top_reserve_hold.rst: closure_top_reserve_hold.rst
 .. _spares_scan_release_1_1.rst: spares_scan_release_1_1.rst
 .. _b0_speed_grade.rst: b0_speed_grade.rst
+.. _b0_extraction_gap.rst: b0_extraction_gap.rst
