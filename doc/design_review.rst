@@ -245,7 +245,7 @@ findings P1 to P6 are below. Findings 20 to 25 come from the work itself.
        rose from 22 to 57 ps after the tree.
      - serious
      - Each gate's branch leaves the tree through a feed buffer placed beside the driver of
-       the tree net that it joins. The skew after the tree fell to 15 ps.
+       the tree net that it joins. The skew fell to 14 ps after the tree and 17 ps routed.
      - ``check-clock-tree-tex_bank`` on B0
    * - 21
      - The scan enable's inverters to the fill data register were 2 to 3% over the slew

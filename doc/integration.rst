@@ -39,21 +39,21 @@ routed skew of the top's own registers (75.5 ps at SS), which is above the top t
 own 40 ps target and listed as open. The slow view of the block gives ``core_clk`` a
 minimum period of 972.3 ps.
 
-The B0 views, from the layouts of the release run of commit d20477a, give these figures on
+The B0 views, from the layouts of the release run of commit 4f32fb5, give these figures on
 the same terms:
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             454 to 643   337 to 468   269 to 368
-``ring_clk`` block             313 to 331   231 to 246   183 to 195
-``core_clk`` ``tex_bank``      137 to 302   110 to 227   93 to 184
+``core_clk`` block             472 to 589   334 to 426   255 to 335
+``ring_clk`` block             310 to 324   233 to 243   186 to 195
+``core_clk`` ``tex_bank``      196 to 293   138 to 212   104 to 167
 ``core_clk`` ``tex_coalescer`` 242 to 281   177 to 204   138 to 160
 ============ ================= ============ ============ ============
 
-The routed skew of the B0 top's own registers is 58.0 ps at SS, also above the 40 ps target
+The routed skew of the B0 top's own registers is 43.9 ps at SS, also above the 40 ps target
 and listed as open. The slow view of the B0 block gives ``core_clk`` a minimum period of
-841.3 ps and ``ring_clk`` one of 756.2 ps, against the 909 ps and 10 ns cycles. Its port
+883.9 ps and ``ring_clk`` one of 756.7 ps, against the 909 ps and 10 ns cycles. Its port
 budgets are A0's: 400 ps outside on the request and texel ports, 550 ps on the L2 ports and
 5 ns on the ring ports, because the neighbours' delays do not shrink with the grade.
 
@@ -259,7 +259,7 @@ Status
 
 The views of A0 and A1 at all three levels were built by ``make handoff`` from the
 layouts of the release run of commit da48e4c, and those of B0 from the release run of commit
-d20477a, whose A0 and A1 layouts equal release 1.1's. Every set passes the hand-off check: every file is
+4f32fb5, whose A0 and A1 layouts equal release 1.1's. Every set passes the hand-off check: every file is
 present and not empty, every pin of the abstract and port of the netlist is in every
 Liberty view with its direction, the supply pins are there, the three corners differ, the
 latest insertion delay falls from slow to fast, and the manifest matches the files. The

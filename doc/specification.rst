@@ -640,8 +640,10 @@ Speed grade B0
 B0 is a full-layer stepping for a 1.1 GHz speed grade. It has A1's ports and cycle-by-cycle
 behaviour and A0's outline, pins, floorplan, test plan and spare plan, and only the
 functional cycle is shorter. Its RTL master, ``rtl_b0``, is the A0 RTL with both A1 patches
-applied. The B0 layouts closed at the shorter cycle without a change to the RTL, so the
-pipeline, the 11-cycle hit latency and the peak of one quad per cycle are those of A0.
+applied and a clock gate for each SRAM (SRAM clock gates, below). The B0 layouts closed at
+the shorter cycle without a change to the pipeline, so the 11-cycle hit latency and the peak
+of one quad per cycle are those of A0. B0's power over the testbench's workload run is held
+to at most 193.1 mW, 10% below the 214.6 mW of its first layout.
 
 ================================= ======================== ===============================
 Item                              A0 and A1                B0

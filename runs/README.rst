@@ -490,6 +490,40 @@ before the clock tree and routing, and are left blank.
      -
      -
      - `b0_extraction_gap.rst`_
+   * - B0 bank with SRAM clock gates hung on the tree as A0's SRAM buffers
+     - trial before e61e6d2
+     - tex_bank (B0)
+     - finished; register skew 54.6 ps, 1,277 hold cells
+     - +19.6
+     - 0
+     - +2.9 (FF)
+     -
+     - 0
+     - 3,002.7 (18,489 cells)
+     - `b0_power.rst`_
+   * - B0 with each gate fed by its own buffer, root delay cells, scan_en repair and release
+       1.2's bank pins
+     - e61e6d2
+     - tex_bank, tex_cache (B0)
+     - finished
+     - +20.0 bank, +13.3 top
+     - 0
+     - +4.1 bank, +7.8 top (FF)
+     - 0
+     - 0
+     - 2,980.2 bank, 9,392.3 top
+     - `b0_power.rst`_
+   * - B0 bank with its stall net kept from repair on the global routes
+     - trial on e61e6d2
+     - tex_bank, tex_cache (B0)
+     - finished; the top's global-route repair took 4,033 hold buffers
+     - -121.3 top
+     - -2,145.2 top
+     - +7.9 top (FF)
+     -
+     -
+     -
+     - `b0_power.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -510,3 +544,4 @@ before the clock tree and routing, and are left blank.
 .. _spares_scan_release_1_1.rst: spares_scan_release_1_1.rst
 .. _b0_speed_grade.rst: b0_speed_grade.rst
 .. _b0_extraction_gap.rst: b0_extraction_gap.rst
+.. _b0_power.rst: b0_power.rst

@@ -109,3 +109,102 @@ run      12,352       9.9         39.7
 The estimate for the run is 39.7 mW, less the power of the gates and their buffers, which
 is well above the 21.5 mW that the goal needs. The saving is largest in idle phases and
 smallest in the hits phase, where one way of each bank is read nearly every cycle.
+
+The SRAM clock gate
+-------------------
+
+Each SRAM of B0 takes its clock through a gate in ``tex_sram_64x256``, enabled by its own
+``ce`` (specification, SRAM clock gates). The tree stage hangs the gate where A0 hangs the
+SRAM's buffer. Three layouts of the bank were needed:
+
+- With the gate's clock input climbing the tree as A0's buffer does, the gates reached the
+  first tree levels, and their long wires to the SRAMs slowed those shared nets. The
+  registers spread from 22 to 57 ps after the tree, and the hold cells grew from 835 to
+  1,277.
+- With a feed buffer beside the driver of the tapped net, the skew after the tree fell to
+  15 ps and the leads came out at 35 to 83 ps. The routed tree was then 268 ps, under the
+  floor of 270 ps, and sign-off found 18 ``scan_en`` pins of the fill data register 2 to 3%
+  over the slew limit, on nets that case analysis had kept from repair.
+- Two root delay cells, repair of the ``scan_en`` nets on the global routes, and the pins of
+  release 1.2 gave the layout that was released. Its leads are 80.2, 73.0, 30.6 and 47.1 ps
+  for ways 0 to 3, and its tree 287.0 ps with 17.2 ps of skew.
+
+The gated bank's placed and finished netlists were each proved equal to B0's RTL by the
+equivalence tool (``make b0-equivalence-tex_bank``, the finished one with
+``equivalence_netlist_tex_bank=build/b0/tex_bank/final/tex_bank.v``), with ``scan_en`` held
+at 0. The testbench's runs on B0's RTL carry the wrapper's assertion (``make bench-b0``, all
+passing), and ``make bench-b0-gate-bad`` shows it firing on a copy whose gates lose the fills.
+
+A fourth layout kept the stall net ``u_tag_loop.stall_fill_full`` from repair on the global
+routes, so that the spare check could find the pop logic by it. That moved the bank's
+routes, and the top's hold repair on its global routes then took 4,033 hold buffers and
+overflowed (-460.6 ps after repair, -121.3 ps finished). It was dropped, and the spare
+check's pop item stays open (``signoff/pending``).
+
+Flow figures of the released layouts against release 1.2, setup and hold in ps at SS and FF:
+
+==========================  =================  =================  =================  =================
+Stage                       bank, 1.2          bank, 1.3          top, 1.2           top, 1.3
+==========================  =================  =================  =================  =================
+tree, repaired              +20.1 / +14.3      +20.2 / +10.6      -196.2 / +10.0     -345.5 / +10.0
+global route, before repair -36.5 / +1.1       -2.3 / +5.3        -150.4 / -17.2     -302.0 / -19.3
+global route, repaired      +7.5 / +0.9        +7.8 / +5.3        -7.4 / +10.1       -26.7 / +1.0
+detailed route              +16.7 / +2.6       +16.0 / +0.4       +29.4 / -2.5       +3.2 / +4.5
+finished                    +16.7 / +2.1       +20.0 / +4.1       +24.7 / +6.8       +13.3 / +7.8
+cells, finished             18,250             18,208             66,931             67,339
+==========================  =================  =================  =================  =================
+
+Release 1.2's finished figures come from the layout tool's own extraction, release 1.3's
+from the extractor that sign-off runs (``runs/b0_extraction_gap.rst``).
+
+After the gate
+--------------
+
+Sign-off in the release run of 4f32fb5, whose B0 layouts are these, byte for byte:
+
+================  ======  ========  =========  =======  =====  ==========  =============  ======
+Level (mW)        Power   Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
+================  ======  ========  =========  =======  =====  ==========  =============  ======
+tex_bank_b0       34.09   4.84      2.30       0.55     1.60   1.94        1.67           28.88
+tex_coalescer_b0  8.04    5.01      2.98       0.05     1.98   3.96        2.09           0.00
+tex_cache_b0      175.26  13.09     17.68      0.10     4.20   6.32        20.35          144.38
+================  ======  ========  =========  =======  =====  ==========  =============  ======
+
+Each bank falls from 43.93 to 34.09 mW. The view's share of its SRAMs falls from 12.41 to
+2.48 mW (ways 0 and 1 at 1.11 mW, ways 2 and 3 at their 0.13 mW of leakage), and its clock
+gates and tree rise by 0.06 mW. The coalescer is release 1.2's layout. The top's own cells
+read 30.88 mW against 30.87 mW.
+
+=====================================================  ==========
+Change                                                 Block (mW)
+=====================================================  ==========
+SRAM views of the 16 SRAMs (clock pins)                -39.7
+rest of the four banks (gates, feed buffers, trees)    +0.4
+coalescer                                              0.0
+top's own cells                                        0.0
+total                                                  -39.4
+=====================================================  ==========
+
+By phase, the block's power from ``make b0-power-phases`` (views with the counted SRAMs,
+within 1.3% of sign-off at every level):
+
+=======  ==========  ==========  ======
+Phase    1.2 (mW)    1.3 (mW)    Change
+=======  ==========  ==========  ======
+reset    174.1       128.0       -46.1
+warm-up  192.3       148.5       -43.8
+hits     236.5       199.7       -36.8
+tail     214.6       172.8       -41.8
+rest     173.1       125.8       -47.3
+run      215.6       175.4       -40.3
+=======  ==========  ==========  ======
+
+The figure is the average over the run, 175.3 mW against the goal of 193.1 mW, which
+sign-off's goal check passed. The hits
+phase alone, where one way of each bank is read nearly every cycle, is 199.7 mW. The gate met
+the goal, so no other remedy was taken: the trees, hold repair and threshold recovery were
+not touched, and the bank's setup and hold at sign-off rose from +1.9 and +2.5 ps to +21.9
+and +4.3 ps.
+
+Not done: the phase split of banks 1 to 3, whose figures sign-off takes from bank 0's run,
+and any glitch power, which neither the phase runs nor sign-off count.

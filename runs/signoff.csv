@@ -30,18 +30,18 @@ tex_bank_a1,timed_endpoints,19774
 tex_bank_a1,wire_length_um,192549
 tex_bank_b0,bench_hit_latency_cycles,11
 tex_bank_b0,bench_peak_quads_per_kcycle,1000
-tex_bank_b0,cell_area_um2,2975.34
+tex_bank_b0,cell_area_um2,2980.18
 tex_bank_b0,core_area_um2,16489.4
 tex_bank_b0,die_area_um2,17052.8
 tex_bank_b0,excepted_endpoints,0
 tex_bank_b0,exceptions,1
-tex_bank_b0,hold_slack_ns,0.002499
+tex_bank_b0,hold_slack_ns,0.004262
 tex_bank_b0,period_ns,0.909
-tex_bank_b0,power_mw,43.9345
-tex_bank_b0,setup_slack_ns,0.001933
-tex_bank_b0,synth_cells,11918
-tex_bank_b0,timed_endpoints,19776
-tex_bank_b0,wire_length_um,188332
+tex_bank_b0,power_mw,34.0869
+tex_bank_b0,setup_slack_ns,0.02189
+tex_bank_b0,synth_cells,11892
+tex_bank_b0,timed_endpoints,19786
+tex_bank_b0,wire_length_um,191805
 tex_cache,bench_hit_latency_cycles,11
 tex_cache,bench_peak_quads_per_kcycle,1000
 tex_cache,cell_area_um2,9517.14
@@ -74,19 +74,19 @@ tex_cache_a1,timed_endpoints,38876
 tex_cache_a1,wire_length_um,1.04453e+06
 tex_cache_b0,bench_hit_latency_cycles,11
 tex_cache_b0,bench_peak_quads_per_kcycle,1000
-tex_cache_b0,cell_area_um2,9391.2
+tex_cache_b0,cell_area_um2,9392.28
 tex_cache_b0,core_area_um2,195355
 tex_cache_b0,die_area_um2,195364
 tex_cache_b0,excepted_endpoints,351
 tex_cache_b0,exceptions,11
-tex_cache_b0,hold_slack_ns,0.004041
+tex_cache_b0,hold_slack_ns,0.007627
 tex_cache_b0,max_delays_ns,10.909
 tex_cache_b0,period_ns,0.909
-tex_cache_b0,power_mw,214.646
-tex_cache_b0,setup_slack_ns,0.027864
+tex_cache_b0,power_mw,175.258
+tex_cache_b0,setup_slack_ns,0.01274
 tex_cache_b0,synth_cells,43937
 tex_cache_b0,timed_endpoints,38874
-tex_cache_b0,wire_length_um,1.02418e+06
+tex_cache_b0,wire_length_um,1.02886e+06
 tex_coalescer,bench_hit_latency_cycles,11
 tex_coalescer,bench_peak_quads_per_kcycle,1000
 tex_coalescer,cell_area_um2,3749.45
