@@ -10,7 +10,7 @@ nldm := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 equivalence_libs := $(foreach flavor,RVT LVT SLVT,\
 	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(nldm)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib.gz)) \
 	$(nldm)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
-	$(nldm)/fakeram7_64x256.lib
+	$(nldm)/$(SRAM_VIEW).lib
 
 equivalence_boxes_tex_cache := --blackbox tex_bank --blackbox tex_coalescer
 equivalence_clocks_tex_bank := core_clk

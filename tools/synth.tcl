@@ -14,6 +14,8 @@ file mkdir $out_dir
 set sdc [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/$level.func.sdc"}]
 set include_dir [expr {[info exists env(SYNTH_INCLUDE)] ? $env(SYNTH_INCLUDE) : "rtl/common"}]
 set_thread_count 4
+# a stepping with another memory names its view
+set sram_view [expr {[info exists env(SYNTH_SRAM)] ? $env(SYNTH_SRAM) : "fakeram7_64x256"}]
 
 # slow corner, regular and low threshold
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -24,7 +26,7 @@ foreach flavor {RVT LVT} {
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/$sram_view.lib
 
 # the platform's barred cells, and DFFHQx4, which has no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -36,7 +38,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/$sram_view.lef
 flow_source $platform/setRC.tcl
 
 # the top takes its partitions as hardened blocks

@@ -3,6 +3,8 @@
 # sources of each level; the top reads only the partitions' port lists. A stepping with its
 # own layout (STEP, flow/flow.mk) has its own RTL tree and constraints.
 RTL_ROOT := rtl$(STEP)
+# the memory of a stepping's banks (C0 has one fakeram7_256x256 in place of four)
+SRAM_VIEW ?= fakeram7_64x256
 common_rtl := $(sort $(wildcard $(RTL_ROOT)/common/*.sv))
 rtl_includes := $(wildcard $(RTL_ROOT)/common/*.svh)
 tex_bank_rtl := $(common_rtl) $(sort $(wildcard $(RTL_ROOT)/bank/*.sv))
@@ -11,7 +13,7 @@ tex_cache_rtl := $(common_rtl) $(sort $(wildcard $(RTL_ROOT)/top/*.sv)) $(RTL_RO
 
 synth_inputs = $($(1)_rtl) $(rtl_includes) constraints/$(1)$(STEP).sdc constraints/$(1)$(STEP).func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
 
-synthesize = SYNTH_SDC=constraints/$(1)$(STEP).func.sdc SYNTH_INCLUDE=$(RTL_ROOT)/common gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $($(1)_rtl) > $(BUILD)/$(1)/synth/$(1).log 2>&1 \
+synthesize = SYNTH_SDC=constraints/$(1)$(STEP).func.sdc SYNTH_INCLUDE=$(RTL_ROOT)/common SYNTH_SRAM=$(SRAM_VIEW) gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $($(1)_rtl) > $(BUILD)/$(1)/synth/$(1).log 2>&1 \
 	|| { tail -n 20 $(BUILD)/$(1)/synth/$(1).log; exit 1; }
 
 synth: synth-tex_bank synth-tex_coalescer synth-tex_cache
