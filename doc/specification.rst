@@ -722,6 +722,104 @@ delay back into 300 ps within 30 ps. The gate's
 latch needs its enable about 100 ps before its own clock edge at SS, which comes about 95 ps
 before the SRAM's, and that path is timed and repaired like any other.
 
+Derivative C0
+-------------
+
+C0 is a cost-down derivative of B0 for a smaller SM. It keeps B0's function (A1's, with a
+clock gate for each SRAM), ports, 909 ps cycle, 11-cycle hit latency, peak of one quad per
+cycle, port budgets, IR split, pin edges, layers, channels, SLVT share, scan, clock gating and
+spares, and replaces each bank's four ``fakeram7_64x256`` with one ``fakeram7_256x256``. The
+partitions and the box shrink with the banks. C0 builds from its own files, named with
+``_c0`` (RTL tree ``rtl_c0``, design files, constraints, layout settings and sign-off
+configurations), in a build folder of its own. A0 and A1 stay equal to release 1.1 and B0
+to release 1.3, file by file, by the content hashes in ``runs/``.
+
+The memory
+~~~~~~~~~~
+
+``fakeram7_256x256`` holds a bank's 8 KB in one array of 33.25 x 84.0 um (2,793 um2), where
+B0's four arrays take 6,224 um2. Its 523 signal pins lie on its west edge on M4, with
+``rd_out`` over y 0 to 37 um and ``wd_in`` over y 40 to 76 um. Its view is typical only, as
+the 64x256's, with the same 218 ps read, 50 ps input hold, 25 fF clock pin and 1.345 pJ per
+clock edge. It stands behind its own wrapper, ``tex_sram_256x256``, with B0's clock gate,
+enable (exactly ``ce``), test enable and assertion. The address is {way, set, sector}.
+
+The view charges a 64x256's energy for each edge of an array four times its size, and the
+requirements count each 64x256 at 6.6 mW at 1.1 GHz, so each 256x256 counts as the four
+arrays it replaces, 26.4 mW. Neither the grid nor the power comparison with B0 then gets
+easier from the count, and power is also reported without the counted term.
+
+The shared port
+~~~~~~~~~~~~~~~
+
+In B0 a fill owns only its way's SRAM for the cycle. In C0 it owns the bank's one SRAM, so a
+fill and a read of any way in the same bank cannot share a cycle. The L2 fill port has no
+backpressure and the top sends each fill to one bank, so the fill keeps priority and the
+data FIFO's head reads only in a cycle without a fill write in its bank. ``ce`` stays the fill
+write or the read. A sector's valid bit is set at the edge of its SRAM write, so a read never
+meets its own fill, and a waiting head can be passed only by the fills of misses looked up
+behind it, at most the data FIFO's depth. Hit quads without conflicts see no fill, so the peak
+of one quad per cycle and the 11-cycle hit latency hold. The way select after the SRAM is
+gone, and stage 9 is the response register alone.
+
+The testbench's workload has no fills in its timed phases, so it cannot show the shared
+port's cost. A test of C0's own mixes hits and misses in one bank and runs the same stimulus
+on B0's and C0's RTL.
+
+Floorplans
+~~~~~~~~~~
+
+The bank's SRAM stands against its east edge, unflipped, with its pins facing west to the
+logic. The response register lies beside ``rd_out`` and the fill data register beside
+``wd_in``, and the response pins take the south 35% of the west edge, beside ``rd_out``. The
+outline's height holds the SRAM and its halo (316 rows, 85.32 um), and its width follows
+from 54% utilization. The bank has a pin plan of its own for the shorter edge, which holds the
+650 pins at the M4 pitch in 62 um.
+
+The coalescer is B0's netlist, laid out again as C0's own level at 50% utilization, with
+its height and width chosen by the box (below). Its issue pins face the banks that they feed.
+
+The top keeps A0's rule: an L in a square box of side S with the north-east notch S/2 wide
+and 0.7 S tall, the same pin edges, layers and channels. S is the smallest side that holds
+the partitions, the top's regions and the channels, and it takes a fifth bound besides the
+four of Outline side, the west column:
+
+.. math::
+
+   S \ge y_{coal} + h_{coal} + h_{L2}, \quad y_{coal} = A_{crossbar} / (w_{col} + c_{west} + w_{west})
+
+where the crossbar region below the coalescer keeps B0's area (74 x 193 um), so that its
+cell density stays at B0's or below. In B0 the coalescer also had to end 27 um below the top
+of ``u_bank0``, whose response pins face west there. C0 drops that opening: the response bus
+of ``u_bank0`` turns south in the west region and over the coalescer on M7, which the
+coalescer leaves free.
+
+Clock-tree targets of C0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are stated before C0's first tree. The bank is about two thirds of B0's in each
+direction, and B0's bank tree came out at 247 to 268 ps before its root delay cells, so C0's
+bank aims at 260 ps within 30 ps without them. The coalescer keeps B0's 280 ps within 40 ps.
+The top's registers lie some 530 um from its clock pin in a 391 um box, against some 600 um in
+B0's, so its target is 550 ps within 70 ps. Register skew stays at most 30 ps in each
+partition, 40 ps at the top for ``core_clk`` and 40 ps for ``ring_clk``.
+
+Limits
+~~~~~~
+
+C0's sign-off configurations take B0's limits, with each 256x256 at 26.4 mW and goals on
+the outlines and on power.
+
+=============================== ================== =======================================
+Item                            B0                 C0
+=============================== ================== =======================================
+bank outline                    17,053 um2         at most 11,000 um2
+coalescer outline               7,746 um2          at most 8,000 um2
+box                             195,364 um2        at most 160,000 um2 (S at most 400 um)
+block power over the workload   at most 193.1 mW   at most 175.3 mW (B0 in release 1.3)
+SRAM count in power and IR      6.6 mW a 64x256    26.4 mW a 256x256
+=============================== ================== =======================================
+
 Derived sizes and margins
 -------------------------
 

@@ -7,13 +7,18 @@ set stage_dir $::env(STAGE_DIR)
 set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : ""}]
 source [file dirname [info script]]/settings/$level$step.tcl
 
+# the banks' memory, which a stepping's settings may name (C0)
+if {![info exists sram_master]} {
+  set sram_master fakeram7_64x256
+}
+
 # technology and cell views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform/lef/fakeram7_64x256.lef]
+  $platform/lef/$sram_master.lef]
 
 # every threshold flavor the netlist may use, at the slow corner alone up to placement and
 # at each corner named in CORNERS from the clock tree on
@@ -21,7 +26,7 @@ source $platform/liberty_suppressions.tcl
 set corner_process {slow SS typical TT fast FF}
 
 proc read_libraries {process {corner ""}} {
-  global lib_dir
+  global lib_dir sram_master
   set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach flavor {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
@@ -31,7 +36,7 @@ proc read_libraries {process {corner ""}} {
     read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
   }
   # the SRAM has a typical view only, which stands in at every corner
-  read_liberty {*}$scope $lib_dir/fakeram7_64x256.lib
+  read_liberty {*}$scope $lib_dir/$sram_master.lib
 }
 
 if {[info exists ::env(CORNERS)]} {
@@ -65,7 +70,6 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_R
-set sram_master fakeram7_64x256
 
 proc read_netlist {} {
   global tech_lef cell_lefs level

@@ -52,23 +52,37 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 
-set east_x [snap_down [expr {$core_ux - $sram_width}] $core_lx $site_width]
-set west_x [snap_down [expr {$east_x - $channel_width - $sram_width}] $core_lx $site_width]
-set slots [list \
-  [list $west_x north MY] \
-  [list $east_x north R0] \
-  [list $west_x south R180] \
-  [list $east_x south MX]]
-
-foreach sram $srams slot $slots {
-  lassign $slot x row orient
-  if {$row eq "north"} {
-    set location [macro_on_track $sram $orient $x [expr {$core_uy - $sram_height}] down]
-  } else {
-    set location [macro_on_track $sram $orient $x $core_ly up]
+# A stepping with one sram a bank (sram_placement single) stands it against the east edge,
+# unflipped, so that its pins face the logic and its read data pins the south end of the west
+# edge, where the response pins are.
+if {[info exists sram_placement] && $sram_placement eq "single"} {
+  if {[llength $srams] != 1} {
+    error "floorplan: single sram placement, but the netlist has [llength $srams] srams"
   }
-  place_macro -macro_name [$sram getName] -location $location -orientation $orient -exact
+  set sram [lindex $srams 0]
+  set east_x [snap_down [expr {$core_ux - $sram_width}] $core_lx $site_width]
+  set location [macro_on_track $sram R0 $east_x $core_ly up]
+  place_macro -macro_name [$sram getName] -location $location -orientation R0 -exact
   $sram setPlacementStatus FIRM
+} else {
+  set east_x [snap_down [expr {$core_ux - $sram_width}] $core_lx $site_width]
+  set west_x [snap_down [expr {$east_x - $channel_width - $sram_width}] $core_lx $site_width]
+  set slots [list \
+    [list $west_x north MY] \
+    [list $east_x north R0] \
+    [list $west_x south R180] \
+    [list $east_x south MX]]
+
+  foreach sram $srams slot $slots {
+    lassign $slot x row orient
+    if {$row eq "north"} {
+      set location [macro_on_track $sram $orient $x [expr {$core_uy - $sram_height}] down]
+    } else {
+      set location [macro_on_track $sram $orient $x $core_ly up]
+    }
+    place_macro -macro_name [$sram getName] -location $location -orientation $orient -exact
+    $sram setPlacementStatus FIRM
+  }
 }
 
 # keep-outs

@@ -3,7 +3,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
+foreach sram {fakeram7_64x256 fakeram7_256x256} {
+  read_lef $platform/lef/$sram.lef
+}
 if {[info exists ::env(BLOCK_LEFS)]} {
   foreach lef $::env(BLOCK_LEFS) {
     read_lef $lef

@@ -6,7 +6,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
+foreach sram {fakeram7_64x256 fakeram7_256x256} {
+  read_lef $platform/lef/$sram.lef
+}
 foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]]] {
   if {$lef ne ""} {
     read_lef $lef
@@ -19,7 +21,9 @@ foreach flavor {RVT LVT SLVT} {
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+foreach sram {fakeram7_64x256 fakeram7_256x256} {
+  read_liberty $lib_dir/$sram.lib
+}
 foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]] {
   if {$lib ne ""} {
     read_liberty $lib
