@@ -44,17 +44,26 @@ check-spares-bad: scripts/check_spares.py
 	$(call expect_spare_failures,spares_used,--def tests/cases/spares_used/tex_coalescer.def --left)
 	@echo "check-spares-bad: every bad case rejected as expected"
 
-# A0 and A1 files of a rebuild against release 1.1's content hashes
+# A0 and A1 files of a rebuild against release 1.1's content hashes, B0's against release 1.3's
 RELEASE_HASHES ?= runs/release_1_1.sha256
+RELEASE_HASHES_B0 ?= runs/release_1_3_b0.sha256
 .PHONY: check-release-hashes check-release-hashes-bad
-check-release-hashes: scripts/release_hashes.py $(RELEASE_HASHES)
-	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES)
+check-release-hashes: scripts/release_hashes.py $(RELEASE_HASHES) $(RELEASE_HASHES_B0)
+	@status=0; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) || status=1; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES_B0) --steppings b0 || status=1; \
+	exit $$status
 
-# the synthesized A0 and A1 netlists alone, which a change to a shared script or to synthesis
-# would move at once
+# the synthesized A0, A1 and B0 netlists alone, which a change to a shared script or to
+# synthesis would move at once
 .PHONY: check-release-netlists
-check-release-netlists: scripts/release_hashes.py $(RELEASE_HASHES) synth synth-a1-tex_bank synth-a1-tex_coalescer
-	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) --kinds synth
+check-release-netlists: scripts/release_hashes.py $(RELEASE_HASHES) $(RELEASE_HASHES_B0) synth synth-a1-tex_bank \
+		synth-a1-tex_coalescer b0-synth
+	@status=0; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) --kinds synth || status=1; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES_B0) --steppings b0 --kinds synth \
+		|| status=1; \
+	exit $$status
 
 # The check must pass equal files and a GDS whose time stamps alone differ, and reject a
 # changed DEF, a changed box in a GDS, a truncated GDS, a missing file and an unparsed line,
@@ -62,14 +71,17 @@ check-release-netlists: scripts/release_hashes.py $(RELEASE_HASHES) synth synth-
 hash_case = $(BUILD)/checks/release_hashes
 hash_make = python3 tests/cases/release_hashes/make_case.py
 hash_check = python3 scripts/release_hashes.py check --against $(hash_case)/list.sha256 --build
+hash_check_b0 = python3 scripts/release_hashes.py check --against $(hash_case)/list_b0.sha256 --steppings b0 --build
 define hash_reject
-@if $(hash_check) $(1) > $(hash_case)/$(2).log; then cat $(hash_case)/$(2).log; echo "check-release-hashes-bad: $(2) passed"; exit 1; fi
+@if $(or $(4),$(hash_check)) $(1) > $(hash_case)/$(2).log; then cat $(hash_case)/$(2).log; echo "check-release-hashes-bad: $(2) passed"; exit 1; fi
 @grep -q '^FAIL $(3)' $(hash_case)/$(2).log || { cat $(hash_case)/$(2).log; echo "check-release-hashes-bad: $(2) lacks FAIL $(3)"; exit 1; }
 endef
 check-release-hashes-bad: scripts/release_hashes.py tests/cases/release_hashes/make_case.py
 	@rm -rf $(hash_case) && mkdir -p $(hash_case)
 	@$(hash_make) --out $(hash_case)/release
 	@python3 scripts/release_hashes.py write --build $(hash_case)/release > $(hash_case)/list.sha256
+	@python3 scripts/release_hashes.py write --build $(hash_case)/release --steppings b0 > $(hash_case)/list_b0.sha256
+	@$(hash_check_b0) $(hash_case)/release > $(hash_case)/same_b0.log || { cat $(hash_case)/same_b0.log; echo "check-release-hashes-bad: equal B0 files failed"; exit 1; }
 	@$(hash_check) $(hash_case)/release > $(hash_case)/same.log || { cat $(hash_case)/same.log; echo "check-release-hashes-bad: equal files failed"; exit 1; }
 	@$(hash_make) --out $(hash_case)/later --hour 15
 	@cmp -s $(hash_case)/release/tex_bank/final/tex_bank.gds $(hash_case)/later/tex_bank/final/tex_bank.gds \
@@ -85,7 +97,12 @@ check-release-hashes-bad: scripts/release_hashes.py tests/cases/release_hashes/m
 	$(call hash_reject,$(hash_case)/missing,missing,a1 tex_cache gds)
 	@$(hash_make) --out $(hash_case)/netlist && echo changed >> $(hash_case)/netlist/tex_bank_a1/synth/tex_bank.v
 	$(call hash_reject,$(hash_case)/netlist --kinds synth,netlist,a1 tex_bank synth)
+	@$(hash_make) --out $(hash_case)/b0_def && echo changed >> $(hash_case)/b0_def/b0/tex_cache/final/tex_cache.def
+	$(call hash_reject,$(hash_case)/b0_def,b0_def,b0 tex_cache def,$(hash_check_b0))
+	@$(hash_make) --out $(hash_case)/b0_netlist && echo changed >> $(hash_case)/b0_netlist/b0/tex_bank/synth/tex_bank.v
+	$(call hash_reject,$(hash_case)/b0_netlist --kinds synth,b0_netlist,b0 tex_bank synth,$(hash_check_b0))
+	@$(hash_check) $(hash_case)/b0_def > $(hash_case)/b0_def_a.log || { cat $(hash_case)/b0_def_a.log; echo "check-release-hashes-bad: a changed B0 file failed the A0 and A1 list"; exit 1; }
 	@(cat $(hash_case)/list.sha256; echo "not a hash line") > $(hash_case)/unparsed.sha256
 	@if python3 scripts/release_hashes.py check --build $(hash_case)/release --against $(hash_case)/unparsed.sha256 > $(hash_case)/unparsed.log; then \
 		cat $(hash_case)/unparsed.log; echo "check-release-hashes-bad: an unparsed line passed"; exit 1; fi
-	@echo "check-release-hashes-bad: equal files and other time stamps passed; a changed DEF, a changed GDS box, a truncated GDS, a missing file, a changed netlist among the netlists alone and an unparsed line failed"
+	@echo "check-release-hashes-bad: equal files and other time stamps passed; a changed DEF, a changed GDS box, a truncated GDS, a missing file, a changed netlist among the netlists alone and an unparsed line failed; a changed B0 DEF and a changed B0 netlist among the netlists alone failed against the B0 list"

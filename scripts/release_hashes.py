@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Content hashes of a release's A0 and A1 layouts.
+"""Content hashes of a release's layouts: A0 and A1 of release 1.1, B0 of release 1.3.
 
 A GDS is hashed with its time stamps (those of the library and of each cell) set to zero.
 
@@ -13,21 +13,30 @@ import os
 import sys
 
 LEVELS = ("tex_bank", "tex_coalescer", "tex_cache")
+STEPPINGS = ("a0", "a1", "b0")
 
 
-def release_files():
+def release_files(steppings=("a0", "a1")):
     """(stepping, level, kind, path under the build folder) of every file a release fixes."""
     rows = []
-    for level in LEVELS:
-        rows.append(("a0", level, "synth", f"{level}/synth/{level}.v"))
-        rows.append(("a0", level, "def", f"{level}/final/{level}.def"))
-        rows.append(("a0", level, "gds", f"{level}/final/{level}.gds"))
-    for level in LEVELS:
-        # the A1 top keeps A0's netlist; the A1 partitions are synthesized from the patched RTL
-        synth = f"{level}/synth/{level}.v" if level == "tex_cache" else f"{level}_a1/synth/{level}.v"
-        rows.append(("a1", level, "synth", synth))
-        rows.append(("a1", level, "def", f"{level}_a1/final/{level}.def"))
-        rows.append(("a1", level, "gds", f"{level}_a1/final/{level}.gds"))
+    if "a0" in steppings:
+        for level in LEVELS:
+            rows.append(("a0", level, "synth", f"{level}/synth/{level}.v"))
+            rows.append(("a0", level, "def", f"{level}/final/{level}.def"))
+            rows.append(("a0", level, "gds", f"{level}/final/{level}.gds"))
+    if "a1" in steppings:
+        for level in LEVELS:
+            # the A1 top keeps A0's netlist; the A1 partitions are synthesized from the patched RTL
+            synth = f"{level}/synth/{level}.v" if level == "tex_cache" else f"{level}_a1/synth/{level}.v"
+            rows.append(("a1", level, "synth", synth))
+            rows.append(("a1", level, "def", f"{level}_a1/final/{level}.def"))
+            rows.append(("a1", level, "gds", f"{level}_a1/final/{level}.gds"))
+    if "b0" in steppings:
+        # B0 builds in a folder of its own
+        for level in LEVELS:
+            rows.append(("b0", level, "synth", f"b0/{level}/synth/{level}.v"))
+            rows.append(("b0", level, "def", f"b0/{level}/final/{level}.def"))
+            rows.append(("b0", level, "gds", f"b0/{level}/final/{level}.gds"))
     return rows
 
 
@@ -71,9 +80,9 @@ def content_sha256(kind, path):
     return gds_sha256(path) if kind == "gds" else sha256(path)
 
 
-def write(build):
+def write(build, steppings):
     failed = False
-    for stepping, level, kind, rel in release_files():
+    for stepping, level, kind, rel in release_files(steppings):
         path = os.path.join(build, rel)
         if not os.path.isfile(path):
             print(f"missing {path}", file=sys.stderr)
@@ -83,7 +92,7 @@ def write(build):
     return 1 if failed else 0
 
 
-def check(build, listing, kinds=None):
+def check(build, listing, steppings, kinds=None):
     expected = {}
     with open(listing) as handle:
         for number, line in enumerate(handle, 1):
@@ -96,7 +105,7 @@ def check(build, listing, kinds=None):
             digest, stepping, level, kind, rel = fields
             if kinds is None or kind in kinds:
                 expected[(stepping, level, kind)] = (digest, rel)
-    files = [entry for entry in release_files() if kinds is None or entry[2] in kinds]
+    files = [entry for entry in release_files(steppings) if kinds is None or entry[2] in kinds]
     failures = 0
     for stepping, level, kind, rel in files:
         key = (stepping, level, kind)
@@ -135,13 +144,15 @@ def main():
     parser.add_argument("action", choices=("write", "check"))
     parser.add_argument("--build", required=True, help="build folder holding the layouts")
     parser.add_argument("--against", help="the release's list, for 'check'")
+    parser.add_argument("--steppings", nargs="+", choices=STEPPINGS, default=["a0", "a1"],
+                        help="the steppings that the list fixes")
     parser.add_argument("--kinds", nargs="+", choices=("synth", "def", "gds"), help="check only these kinds of file")
     args = parser.parse_args()
     if args.action == "write":
-        return write(args.build)
+        return write(args.build, args.steppings)
     if not args.against:
         parser.error("check needs --against")
-    return check(args.build, args.against, args.kinds)
+    return check(args.build, args.against, args.steppings, args.kinds)
 
 
 if __name__ == "__main__":

@@ -42,7 +42,7 @@ def main():
     parser.add_argument("--hour", type=int, default=8)
     parser.add_argument("--width", type=int, default=100)
     args = parser.parse_args()
-    for _, level, kind, rel in release_hashes.release_files():
+    for _, level, kind, rel in release_hashes.release_files(release_hashes.STEPPINGS):
         path = os.path.join(args.out, rel)
         os.makedirs(os.path.dirname(path), exist_ok=True)
         with open(path, "wb") as handle:
