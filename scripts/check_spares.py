@@ -16,7 +16,7 @@ SYNCHRONIZER_STAGE = re.compile(r"(^|\.)stage[12]_q(\[\d+\])?(\$|$)")
 
 def kit_files():
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-    lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [platform / "lef" / "fakeram7_64x256.lef"]
+    lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted((platform / "lef").glob("fakeram7_*.lef"))
     libs = []
     for flavor in ("RVT", "LVT", "SLVT"):
         libs += sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_SEQ_{flavor}_SS_nldm_*.lib"))
@@ -190,6 +190,34 @@ class Design:
             front = following
         return reached
 
+    def logic_after(self, nets):
+        """Logic cells driven from the nets, up to the registers."""
+        cells, front = set(), list(nets)
+        while front:
+            following = []
+            for net in front:
+                for inst, _ in self.loads(net):
+                    if inst != "PIN" and inst not in cells and not self.is_register(inst):
+                        cells.add(inst)
+                        following += self.outputs(inst)
+            front = following
+        return cells
+
+    def logic_before(self, nets, within=None):
+        """Logic cells that drive the nets, back to registers and ports, or only inside a set of cells."""
+        cells, front = set(), list(nets)
+        while front:
+            following = []
+            for net in front:
+                source = self.driver(net)
+                if source is None or source[0] == "PIN" or source[0] in cells or self.is_register(source[0]):
+                    continue
+                if within is None or source[0] in within:
+                    cells.add(source[0])
+                    following += self.inputs(source[0])
+            front = following
+        return cells
+
     def clock_net(self, inst):
         pins = [pin for pin, info in self.master(inst)["pins"].items() if info["use"] == "CLOCK"]
         return self.pin_net.get((inst, pins[0])) if pins else None
@@ -270,8 +298,8 @@ def main():
                         help="flops this much farther than the nearest also give a spare flop's clock, um")
     parser.add_argument("--share", type=float, default=0.03)
     parser.add_argument("--reach", type=float, default=25.0)
-    parser.add_argument("--pop-net", help="the stall net of the pop, for the bank")
-    parser.add_argument("--pop-sinks", default="u_request_queue.")
+    parser.add_argument("--pop-sources", help="name prefix of the registers that make the stall term, for the bank")
+    parser.add_argument("--pop-sinks", default="u_request_queue.", help="name prefix of the registers that take the pop")
     parser.add_argument("--pop-reach", type=float, default=10.0)
     parser.add_argument("--left", action="store_true",
                         help="after a change made from spares: judge only the share of spares still unused")
@@ -399,35 +427,38 @@ def main():
            f"farthest {worst_flop} at {worst_distance:.1f} um")
 
     # pop logic
-    # The pop may read the stall term from any net of the buffer and inverter chain that drives
-    # the named net, so every such net is searched for loads that lead to the queue.
-    if args.pop_net:
-        if args.pop_net not in nets:
-            report("pop_reach", False, f"no net {args.pop_net}")
+    # Repair on the global routes rebuilds and renames the pop's nets, so the pop is found from
+    # the registers at its ends, whose names survive. Its cells are the first on the paths from
+    # the fill table's entry states to the request queue that take another signal, where the
+    # full condition meets the lookup.
+    if args.pop_sources:
+        sources = {name for name in components if name.startswith(args.pop_sources) and design.is_register(name)}
+        sinks = {name for name in components if name.startswith(args.pop_sinks) and design.is_register(name)}
+        full_cells = design.logic_after(net for source in sources for net in design.outputs(source))
+        paths = full_cells & design.logic_before(net for sink in sinks for net in design.inputs(sink))
+        full_side = full_cells | sources
+
+        def driver_of(net):
+            driver = design.driver(net)
+            return driver[0] if driver else None
+
+        joins = {cell for cell in paths if any(driver_of(net) not in full_side for net in design.inputs(cell))}
+        pop_cells = sorted(cell for cell in joins if not design.logic_before(design.inputs(cell), paths) & joins)
+        if not sources or not sinks:
+            absent = [prefix for prefix, found in ((args.pop_sources, sources), (args.pop_sinks, sinks)) if not found]
+            report("pop_reach", False, f"no register {' or '.join(prefix + '*' for prefix in absent)}")
+        elif not paths:
+            report("pop_reach", False, f"no path from {args.pop_sources}* reaches {args.pop_sinks}*")
+        elif not pop_cells:
+            report("pop_reach", False,
+                   f"the {len(paths)} cells between {args.pop_sources}* and {args.pop_sinks}* take no other signal")
         else:
-            chain, chain_cells = [args.pop_net], set()
-            while True:
-                source = design.driver(chain[-1])
-                if source is None or source[0] == "PIN" or components[source[0]][0] not in repeaters:
-                    break
-                above = design.inputs(source[0])
-                if not above or above[0] in chain:
-                    break
-                chain_cells.add(source[0])
-                chain.append(above[0])
-            pop_cells = sorted({inst for net in chain for inst, _ in design.loads(net)
-                                if inst != "PIN" and inst not in chain_cells
-                                and any(end.startswith(args.pop_sinks)
-                                        for output in design.outputs(inst) for end in design.endpoints(output))})
-            if not pop_cells:
-                report("pop_reach", False, f"no load of {' or '.join(chain)} reaches {args.pop_sinks}*")
-            else:
-                target = centroid([design.center(cell) for cell in pop_cells])
-                group = min(centers, key=lambda g: distance(centers[g], target))
-                gap = distance(centers[group], target)
-                report("pop_reach", gap <= args.pop_reach,
-                       f"group {group} at {gap:.1f} um from the pop logic ({', '.join(pop_cells)} at "
-                       f"{target[0]:.1f} {target[1]:.1f}), at most {args.pop_reach:g} um")
+            target = centroid([design.center(cell) for cell in pop_cells])
+            group = min(centers, key=lambda g: distance(centers[g], target))
+            gap = distance(centers[group], target)
+            report("pop_reach", gap <= args.pop_reach,
+                   f"group {group} at {gap:.1f} um from the pop logic ({', '.join(pop_cells)} at "
+                   f"{target[0]:.1f} {target[1]:.1f}), at most {args.pop_reach:g} um")
 
     # spare flop clocks
     # A spare flop must hang on an ungated leaf of its region's clock, the clock of the nearest

@@ -5,7 +5,7 @@ BUILD ?= build
 # spare groups of each placed level; the bank also keeps a group beside its pop logic
 spare_clocks := core_clk ring_clk
 spare_clock_options := $(addprefix --clock ,$(spare_clocks))
-spare_options_tex_bank := --pop-net u_tag_loop.stall_fill_full
+spare_options_tex_bank := --pop-sources u_fill_table.state_q
 
 # the top is placed with the partitions' abstracts
 spare_blocks_tex_cache = $(foreach partition,tex_bank tex_coalescer,$(BUILD)/$(partition)/abstract/$(partition).lef)
@@ -34,9 +34,14 @@ endef
 
 spare_top_case = tests/cases/spares_top
 
+# The pop case has no net of the old stall name and holds a 256x256 SRAM. Its unanchored run
+# names entry states that the layout lacks, which must fail the pop item rather than skip it.
 check-spares-bad: scripts/check_spares.py
 	$(call expect_spare_failures,spares_bad,--def tests/cases/spares_bad/tex_bank.def --flops tests/cases/spares_bad/flops.txt \
-		$(spare_clock_options) --pop-net u_tag_loop.stall_fill_full)
+		$(spare_clock_options) $(spare_options_tex_bank))
+	$(call expect_spare_failures,spares_pop,--def tests/cases/spares_pop/tex_bank.def $(spare_clock_options) $(spare_options_tex_bank))
+	$(call expect_spare_failures,spares_pop/unanchored,--def tests/cases/spares_pop/tex_bank.def $(spare_clock_options) \
+		--pop-sources u_fill_table.entry_state_q)
 	$(call expect_spare_failures,spares_unstitched,--def tests/cases/spares_unstitched/tex_bank.def $(spare_clock_options))
 	$(call expect_spare_failures,spares_top,--def $(spare_top_case)/tex_cache.def --block-lef $(spare_top_case)/tex_coalescer.lef \
 		$(spare_clock_options))
