@@ -11,6 +11,8 @@ endif
 # runs these rules in its own build folder with STEP=_b0, which names its constraints, settings
 # and RTL tree
 OWN_STEP ?=
+# the banks' memory model (C0 names its 256x256)
+SRAM_MODEL ?= tb/models/fakeram7_64x256.sv
 OWN_BUILD = $(BUILD)/own_checks$(OWN_STEP)
 OWN_LEVELS := tex_bank tex_coalescer tex_cache
 OWN_PARTITIONS := tex_bank tex_coalescer
@@ -58,7 +60,7 @@ scan_check = mkdir -p $(3) && rm -f $(3)/chains.json $(3)/shift.log; status=0; \
 	python3 scripts/scan_shift.py trace --netlist $(1) $(foreach block,$(2),--block $(block)) --out $(3)/chains.json || status=1; \
 	if [ -f $(3)/chains.json ]; then \
 		python3 scripts/scan_shift.py bench --netlist $(1) --chains $(3)/chains.json --out $(3)/scan_shift_tb.sv \
-		&& printf '%s\n' $(OWN_CELLS) tb/models/fakeram7_64x256.sv $(2) $(1) $(3)/scan_shift_tb.sv > $(3)/files.f \
+		&& printf '%s\n' $(OWN_CELLS) $(SRAM_MODEL) $(2) $(1) $(3)/scan_shift_tb.sv > $(3)/files.f \
 		&& { $(call own_netlist_sim,$(3)/files.f,scan_shift_tb,$(3)/shift.log) || { tail -n 20 $(3)/shift.log; false; }; } \
 		&& python3 scripts/scan_shift.py compare --chains $(3)/chains.json --log $(3)/shift.log || status=1; \
 	fi; [ $$status -eq 0 ]
@@ -86,11 +88,11 @@ reset_check = mkdir -p $(3) && printf '%s\n' $(1) scripts/reset_known_tb.sv > $(
 	[ $$status -eq 0 ] && [ "$$(grep '^RESET CHECK' $(3)/reset.log)" = "RESET CHECK PASS" ]
 
 check-reset: scripts/reset_known_tb.sv
-	@$(call reset_check,-I$(RTL_ROOT)/common $(own_rtl) tb/models/fakeram7_64x256.sv $(own_clock_gate_model),,$(OWN_BUILD)/reset/rtl)
+	@$(call reset_check,-I$(RTL_ROOT)/common $(own_rtl) $(SRAM_MODEL) $(own_clock_gate_model),,$(OWN_BUILD)/reset/rtl)
 
 check-reset-netlist: $(OWN_CELLS) scripts/reset_known_tb.sv
 	@$(call need_files,check-reset-netlist,$(call own_view,tex_cache,v) $(call own_blocks,tex_cache))
-	@$(call reset_check,$(OWN_CELLS) tb/models/fakeram7_64x256.sv $(call own_blocks,tex_cache) $(call own_view,tex_cache,v),,$(OWN_BUILD)/reset/netlist)
+	@$(call reset_check,$(OWN_CELLS) $(SRAM_MODEL) $(call own_blocks,tex_cache) $(call own_view,tex_cache,v),,$(OWN_BUILD)/reset/netlist)
 
 reset_bad_files = -Irtl/common $(own_rtl) tb/models/fakeram7_64x256.sv $(own_clock_gate_model) tests/cases/reset_bad/reset_bad_cache.sv
 
