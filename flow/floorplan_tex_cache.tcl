@@ -35,19 +35,30 @@ set junction_x [expr {$bank_x + $bank_width}]
 set bank3_x [expr {$junction_x + $junction_width}]
 set ring_x [expr {$bank3_x + $bank_width}]
 set coalescer_y [expr {$texel_span + $coalescer_gap}]
+# A stepping without the response opening (C0) sizes the crossbar region below the coalescer
+# by its area, so that its cell density stays that of the stepping it derives from, and the
+# west column (crossbar region, coalescer and L2 region) bounds the side as well.
+set west_column 0.0
+if {[info exists crossbar_area]} {
+  set coalescer_y [expr {max($coalescer_y, ceil($crossbar_area / $bank_x / $row_height) * $row_height)}]
+  set west_column [expr {$coalescer_y + $coalescer_height + $least_l2_region}]
+  puts "floorplan: crossbar region [format %.2f $bank_x] x [format %.2f $coalescer_y] um,\
+    west column [format %.1f $west_column] um"
+}
 
 # smallest square box for this table
 set least_side [expr {max(2.0 * ($bank_x + $bank_width + $east_channel), \
   $ring_x + $least_ring_region, \
   $bank0_y + $bank_height + $least_l2_region, \
-  ($bank_height + 6.0) / 0.3)}]
+  ($bank_height + 6.0) / 0.3, \
+  $west_column)}]
 puts "floorplan: banks [format %.2f $bank_width] x [format %.2f $bank_height] um,\
   coalescer [format %.2f $coalescer_width] x [format %.2f $coalescer_height] um,\
   least side [format %.1f $least_side] um, side $die_side um"
 if {$die_side < $least_side} {
   error "the outline of side $die_side um cannot hold the floorplan table, which needs $least_side um"
 }
-if {$coalescer_y + $coalescer_height + $least_response_opening > $bank0_y + $bank_height} {
+if {[info exists least_response_opening] && $coalescer_y + $coalescer_height + $least_response_opening > $bank0_y + $bank_height} {
   error "the coalescer reaches the response pins of u_bank0"
 }
 
@@ -103,7 +114,10 @@ proc place_partition {inst x y orient direction} {
 }
 set bank2_top [place_partition [dict get $partitions u_bank2] $bank_x $bank2_y R0 up]
 set bank1_top [place_partition [dict get $partitions u_bank1] $bank_x [expr {$bank2_top + $lower_bank_channel}] R0 down]
-set bank0_top [place_partition [dict get $partitions u_bank0] $bank_x [expr {$bank1_top + $upper_bank_channel}] MX down]
+# u_bank0 is mirrored so that its response pins face the opening above the coalescer, unless
+# a stepping names its orientation
+set bank0_orient [expr {[info exists bank0_orientation] ? $bank0_orientation : "MX"}]
+set bank0_top [place_partition [dict get $partitions u_bank0] $bank_x [expr {$bank1_top + $upper_bank_channel}] $bank0_orient down]
 place_partition [dict get $partitions u_bank3] $bank3_x 0 R0 up
 place_partition [dict get $partitions u_coalescer] $coalescer_inset $coalescer_y R0 up
 

@@ -37,7 +37,20 @@ foreach port [get_ports *] {
   }
 }
 set_io_pin_constraint -pin_names $request_pins -region left:*
-set_io_pin_constraint -pin_names $issue_pins -region right:*
+# A stepping whose banks stand elsewhere (C0) names each bank's span on the east edge
+if {[info exists issue_pin_spans]} {
+  foreach {bank span} $issue_pin_spans {
+    set bank_pins {}
+    foreach {bus width} {issue_valid 1 issue_addr 33 issue_mask 16 issue_quad 4 issue_credit 1} {
+      for {set bit [expr {$bank * $width}]} {$bit < ($bank + 1) * $width} {incr bit} {
+        lappend bank_pins [get_ports "$bus\[$bit\]"]
+      }
+    }
+    set_io_pin_constraint -pin_names $bank_pins -region right:[join $span -]
+  }
+} else {
+  set_io_pin_constraint -pin_names $issue_pins -region right:*
+}
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
   -corner_avoidance $core_margin
