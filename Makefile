@@ -17,6 +17,8 @@ include scripts/own_checks.mk
 include scripts/flat_timing.mk
 include eco/eco.mk
 include scripts/b0.mk
+include scripts/c0.mk
+include scripts/c0_checks.mk
 include scripts/power_phases.mk
 include flow/handoff.mk
 

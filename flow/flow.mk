@@ -41,6 +41,13 @@ abstract_inputs = $(BUILD)/$(1)/place/$(1).odb $(call level_sdcs,$(1)) flow/comm
 layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD) STAGE_DIR=$(BUILD)/$(1)/$(2) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
 	BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" STEP=$(STEP)
 
+# the floorplan check of a level's DEF, against its stepping's top outline; the bank's pop
+# logic is found as the spare check finds it where repair renamed its stall net
+floorplan_check_options = --level $(1) --def $(2) --settings $(call settings_file,$(1)) \
+	--top-settings $(call settings_file,tex_cache) $(spare_options_$(1)) \
+	$(foreach lef,$(call block_lefs,$(1)),--lef $(lef)) \
+	$(foreach chains,$(call block_chains,$(1)),--block-chains $(notdir $(patsubst %/place/scan_chains.txt,%,$(chains)))=$(chains))
+
 # each stage restarts from the database of the stage before it, and is redone only when
 # the content of an input changes
 define flow_level
@@ -81,9 +88,7 @@ place-$(1): $(BUILD)/$(1)/place/$(1).odb $(BUILD)/$(1)/place/$(1).png
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
 
 check-floorplan-$(1): $(BUILD)/$(1)/place/$(1).odb scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place/$(1).def --settings $(call settings_file,$(1)) \
-		$(foreach lef,$(call block_lefs,$(1)),--lef $(lef)) \
-		$(foreach chains,$(call block_chains,$(1)),--block-chains $(notdir $(patsubst %/place/scan_chains.txt,%,$(chains)))=$(chains))
+	python3 scripts/check_floorplan.py $$(call floorplan_check_options,$(1),$(BUILD)/$(1)/place/$(1).def)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
@@ -162,7 +167,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.sha256
 	$$(GDS_TOOL) flow/gds.py -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out_file=$$@ \
 		-rd technology=$(platform_dir)/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
 		-rd lef_files="$(platform_dir)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-			$(platform_dir)/lef/fakeram7_64x256.lef $(call final_lefs,$(1))" \
+			$(platform_dir)/lef/$(SRAM_VIEW).lef $(call final_lefs,$(1))" \
 		-rd gds_files="$(foreach flavor,R L SL,$(platform_dir)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(call final_gds,$(1))" \
 		> $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/gds.log; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/final/gds.log
@@ -216,16 +221,28 @@ check-floorplan: check-floorplan-tex_bank
 equivalence_netlist_tex_bank := $(BUILD)/tex_bank/place/tex_bank.v
 equivalence-tex_bank: $(BUILD)/tex_bank/place/tex_bank.v
 
-# the check must reject a floorplan that breaks its rules, for the reasons listed with it
+# the check must reject a floorplan that breaks its rules, for the reasons listed with it, and
+# print every line of the case's expected_lines
+# $(1) case, $(2) further options
+define expect_floorplan_failure
+@mkdir -p $(BUILD)/flow
+@if python3 scripts/check_floorplan.py --level tex_bank --def tests/cases/$(1)/tex_bank.def \
+	--settings tests/cases/$(1)/settings.tcl $(2) > $(BUILD)/flow/check_$(1).log 2>&1; then \
+	cat $(BUILD)/flow/check_$(1).log; echo "check-floorplan-bad: $(1) passed"; exit 1; fi
+@for rule in $$(cat tests/cases/$(1)/expected_failures); do \
+	grep -q "^FAIL $$rule" $(BUILD)/flow/check_$(1).log \
+		|| { cat $(BUILD)/flow/check_$(1).log; echo "check-floorplan-bad: $(1) has no failure of $$rule"; exit 1; }; \
+done
+@if [ -f tests/cases/$(1)/expected_lines ]; then while IFS= read -r line; do grep -qF -- "$$line" $(BUILD)/flow/check_$(1).log \
+	|| { cat $(BUILD)/flow/check_$(1).log; echo "check-floorplan-bad: $(1) lacks '$$line'"; exit 1; }; \
+	done < tests/cases/$(1)/expected_lines; fi
+endef
+
+# The C0 case is a bank with one memory turned to face the east edge and a 64x256 beside it,
+# which fail only where the settings place a single 256x256.
 check-floorplan-bad: scripts/check_floorplan.py
-	@mkdir -p $(BUILD)/flow
-	@if python3 scripts/check_floorplan.py --level tex_bank --def tests/cases/floorplan_bad/tex_bank.def \
-		--settings tests/cases/floorplan_bad/settings.tcl > $(BUILD)/flow/check_floorplan_bad.log 2>&1; then \
-		cat $(BUILD)/flow/check_floorplan_bad.log; echo "check-floorplan-bad: the bad case passed"; exit 1; fi
-	@for rule in $$(cat tests/cases/floorplan_bad/expected_failures); do \
-		grep -q "^FAIL $$rule" $(BUILD)/flow/check_floorplan_bad.log \
-			|| { cat $(BUILD)/flow/check_floorplan_bad.log; echo "check-floorplan-bad: no failure of $$rule"; exit 1; }; \
-	done
+	$(call expect_floorplan_failure,floorplan_bad,)
+	$(call expect_floorplan_failure,floorplan_bad_c0,--top-settings flow/settings/tex_cache_c0.tcl)
 	@echo "check-floorplan-bad: rejected as expected"
 
 FORCE:

@@ -1,7 +1,7 @@
 # hand-off views of every level and stepping
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_STEPPINGS := a0 a1 b0
+HANDOFF_STEPPINGS := a0 a1 b0 c0
 HANDOFF_LEVELS := tex_bank tex_coalescer tex_cache
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -11,8 +11,10 @@ HANDOFF_THREADS ?= 3
 HANDOFF_SOURCE_a0 ?= $(BUILD)/%/final
 HANDOFF_SOURCE_a1 ?= $(BUILD)/%_a1/final
 HANDOFF_SOURCE_b0 ?= $(BUILD)/b0/%/final
-# B0 has constraints and settings of its own, named with this suffix (STEP in flow/flow.mk)
+HANDOFF_SOURCE_c0 ?= $(BUILD)/c0/%/final
+# B0 and C0 have constraints and settings of their own, named with this suffix (STEP in flow/flow.mk)
 handoff_step_b0 := _b0
+handoff_step_c0 := _c0
 handoff_sdc = $(subst /$(2).,/$(2)$(handoff_step_$(1)).,$(SDC_$(2)))
 
 .PHONY: handoff handoff-check-bad
@@ -79,7 +81,7 @@ $(foreach stepping,$(HANDOFF_STEPPINGS),$(eval $(call handoff_stepping,$(steppin
 # the view sessions are short and run beside other work, so they take fewer threads than the layout
 $(HANDOFF_DIR)/%: LAYOUT_THREADS = $(HANDOFF_THREADS)
 
-handoff: handoff-a0 handoff-check-bad handoff-a1 handoff-b0
+handoff: handoff-a0 handoff-check-bad handoff-a1 handoff-b0 handoff-c0
 
 # the check must reject a level that lacks a view, a timing view that lacks a pin, and a
 # fast view that is the slow one

@@ -3,6 +3,10 @@ import argparse
 import os
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_spares
 
 # targets of the specification, per level
 TARGETS = {
@@ -34,6 +38,8 @@ LEAST_HALO = 0.5
 LEAST_CHANNEL_ROWS = 2.0
 MAX_PLAIN_CHANNEL = 12.0
 SRAM_PATTERN = re.compile(r"^fakeram")
+DEFAULT_SRAM_MASTER = "fakeram7_64x256"
+ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 FLOP_PATTERN = re.compile(r"^(SDFH|SDFL|DFF|DHL|DLL|ASYNC)")
 SCAN_FLOP_PATTERN = re.compile(r"^SDFH")
 SYNCHRONIZER_PATTERN = re.compile(r"(^|\.)stage[12]_q(\$|\\?\[)")
@@ -386,6 +392,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened partition")
     parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=FILE",
                         help="a partition's chain lengths, one 'chain flops' line each, as its placement wrote them")
+    parser.add_argument("--pop-sources", help="name prefix of the registers that make the bank's stall term, from "
+                        "which the pop logic is found where its stall net is gone")
+    parser.add_argument("--pop-sinks", default="u_request_queue.", help="name prefix of the registers that take the pop")
     args = parser.parse_args()
 
     block_chains = {}
@@ -399,11 +408,7 @@ def main():
     if not flow_home:
         print("FAIL setup: FLOW_HOME is not set")
         return 1
-    lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
-    lefs = [os.path.join(lef_dir, name) for name in (
-        "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef")] + args.lef
-    for path in [args.def_file, args.settings, args.top_settings] + lefs:
+    for path in [args.def_file, args.settings, args.top_settings]:
         if not os.path.isfile(path):
             print(f"FAIL setup: {path} is missing")
             return 1
@@ -411,8 +416,22 @@ def main():
     targets = TARGETS[args.level]
     settings = read_settings(args.settings)
     top_settings = read_settings(args.top_settings)
-    macros = read_lefs(lefs)
     design = read_def(args.def_file)
+
+    # the banks' memory as the level's settings name it, and any other memory that the layout
+    # holds, so that a wrong one fails its rule rather than the setup
+    sram_master = settings.get("sram_master", DEFAULT_SRAM_MASTER)
+    sram_masters = {sram_master} | {c["master"] for c in design["components"].values() if SRAM_PATTERN.match(c["master"])}
+    lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
+    lefs = [os.path.join(lef_dir, name) for name in (
+        "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef")] + [os.path.join(lef_dir, f"{name}.lef") for name in sorted(sram_masters)] \
+        + args.lef
+    for path in lefs:
+        if not os.path.isfile(path):
+            print(f"FAIL setup: {path} is missing")
+            return 1
+    macros = read_lefs(lefs)
     netlist = Netlist(design, macros)
     failures = Failures()
 
@@ -426,8 +445,6 @@ def main():
     ys = [y for _, y in die]
     die_box = (min(xs), min(ys), max(xs), max(ys))
     rows = design["rows"]
-    core_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows)) \
-        if rows else die_box
 
     placed = {}
     for name, component in design["components"].items():
@@ -435,6 +452,12 @@ def main():
         if box is not None:
             placed[name] = box
     srams = [n for n, c in design["components"].items() if SRAM_PATTERN.match(c["master"])]
+
+    # the core is known by its rows and the SRAMs that stand in it, since a memory as tall as
+    # the core (C0) cuts every row short of the edge it stands against
+    core_parts = rows + [placed[n] for n in srams if n in placed]
+    core_box = (min(r[0] for r in core_parts), min(r[1] for r in core_parts), max(r[2] for r in core_parts),
+                max(r[3] for r in core_parts)) if rows else die_box
     blocks = [n for n, c in design["components"].items() if macros[c["master"]]["class"].startswith("BLOCK")]
     cells = [n for n in placed if n not in blocks]
 
@@ -477,11 +500,36 @@ def main():
             covered = sum(area(b) for l, b in design["blockages"] if l == layer and inside(b, notch))
             if covered < area(notch) * 0.999:
                 problems.append(f"the notch is not blocked on {layer}")
+        # every partition stands R0 but u_bank0, which is mirrored unless the stepping's settings
+        # name its orientation
+        bank0_orientation = top_settings.get("bank0_orientation", "MX")
         for name in blocks:
             component = design["components"][name]
             if component["orient"] not in ("N", "FS", "S", "FN"):
                 problems.append(f"{name} is turned ({component['orient']})")
+                continue
+            wanted = bank0_orientation if name == "u_bank0" else "R0"
+            if component["orient"] != ORIENTATIONS.get(wanted):
+                problems.append(f"{name} stands {component['orient']}, the floorplan places it {wanted}")
         summary = f"L of side {side} um, {len(placed)} instances inside it"
+
+        # A box without the response opening (C0) keeps the crossbar region below the coalescer
+        # at its stepping's area, and its west column bounds the side.
+        if "crossbar_area" in top_settings:
+            if "u_bank2" in placed and "u_coalescer" in placed:
+                width, height = placed["u_bank2"][0], placed["u_coalescer"][1]
+                least_area = float(top_settings["crossbar_area"])
+                if width * height < least_area - 1e-6:
+                    problems.append(f"the crossbar region takes {width:.2f} x {height:.2f} um, "
+                                    f"under the {least_area:g} um2 of the settings")
+                l2_height = side - placed["u_coalescer"][3]
+                least_l2 = float(top_settings.get("least_l2_region", "0"))
+                if l2_height < least_l2 - 1e-6:
+                    problems.append(f"the L2 region above u_coalescer is {l2_height:.2f} um high, "
+                                    f"under the {least_l2:g} um of the settings")
+                summary += f", crossbar region {width:.2f} x {height:.2f} um, {l2_height:.2f} um above the coalescer"
+            else:
+                problems.append("no u_bank2 or u_coalescer to bound the crossbar region")
     else:
         height = die_box[3] - die_box[1]
         limit = 0.3 * float(top_settings["die_side"]) - 6.0
@@ -557,8 +605,14 @@ def main():
             if abs(offset - round(offset)) > 0.01:
                 orientation_problems.append(f"{name} pins are off the {layer} tracks by {offset - round(offset):.2f} pitch")
     if srams or args.level == "tex_bank":
-        if args.level == "tex_bank" and len(srams) != 4:
-            orientation_problems.append(f"{len(srams)} SRAMs, the bank holds 4")
+        # the bank holds four memories in two columns, or one where its settings place a single one
+        bank_srams = 1 if settings.get("sram_placement") == "single" else 4
+        if args.level == "tex_bank" and len(srams) != bank_srams:
+            orientation_problems.append(f"{len(srams)} SRAMs, the bank holds {bank_srams}")
+        for name in srams:
+            if design["components"][name]["master"] != sram_master:
+                orientation_problems.append(f"{name} is a {design['components'][name]['master']}, "
+                                            f"the settings name {sram_master}")
         failures.report("keepouts", keepout_problems,
                         f"{len(srams)} SRAMs clear by {pin_halo} um on the pin side and {halo} um elsewhere")
         failures.report("macro_orientation", orientation_problems,
@@ -788,17 +842,33 @@ def main():
     anchor_net = settings.get("spare_anchor_net")
     anchor_note = ""
     if args.level == "tex_bank":
-        if anchor_net is None or anchor_net not in design["nets"]:
-            problems.append(f"the tag loop's stall net '{anchor_net}' is not in the design")
-        else:
+        loads = []
+        found_by = ""
+        if anchor_net is not None and anchor_net in design["nets"]:
             loads = [center(placed[i]) for i, p in design["nets"][anchor_net]
                      if i != "PIN" and netlist.direction(i, p) == "INPUT"]
+            if not loads:
+                problems.append(f"the tag loop's stall net '{anchor_net}' drives no cell")
+        elif args.pop_sources:
+            # Repair may rebuild the stall net under another name (C0's placement did), so the
+            # pop logic is then found from the registers at its ends, as the spare check finds it.
+            spare_design, problem = check_spares.load_design(args.def_file, args.lef)
+            if problem is None:
+                pop_cells, problem = check_spares.pop_logic(spare_design, args.pop_sources, args.pop_sinks)
+            if problem:
+                problems.append(f"the tag loop's stall net '{anchor_net}' is not in the design, and {problem}")
+            else:
+                loads = [center(placed[cell]) for cell in pop_cells]
+                found_by = " (found from its registers)"
+        else:
+            problems.append(f"the tag loop's stall net '{anchor_net}' is not in the design")
+        if loads:
             ax = sum(x for x, _ in loads) / len(loads)
             ay = sum(y for _, y in loads) / len(loads)
             nearest = min(abs(ax - cx) + abs(ay - cy) for cx, cy in centers) if centers else 1e9
             if nearest > 10.0:
                 problems.append(f"the nearest spare group is {nearest:.1f} um from the pop logic at ({ax:.1f}, {ay:.1f})")
-            anchor_note = f", one {nearest:.1f} um from the pop logic"
+            anchor_note = f", one {nearest:.1f} um from the pop logic{found_by}"
     failures.report("spares", problems,
                     f"{len(groups)} groups, {100 * spare_area / max(logic_area, 1e-9):.2f} % of the cell area, "
                     f"every flop within 25 um{anchor_note}")

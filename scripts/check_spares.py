@@ -278,6 +278,47 @@ class Design:
         return None
 
 
+def load_design(def_file, block_lefs=()):
+    """A placed level read with the kit's views, or why it cannot be read."""
+    cell_lefs, liberties = kit_files()
+    absent = [str(path) for path in [def_file, *cell_lefs, *block_lefs, *liberties] if not Path(path).is_file()]
+    if absent:
+        return None, f"no file {', '.join(absent)}"
+    masters = read_lef(cell_lefs)
+    masters.update(read_lef(block_lefs))
+    flops, clock_gates, repeaters = read_liberty(liberties)
+    components, ports, nets = read_def(def_file)
+    unknown = sorted({master for master, _ in components.values() if master not in masters})
+    if unknown:
+        return None, f"no LEF view of {', '.join(unknown[:5])}"
+    return Design(components, ports, nets, masters, flops, clock_gates, repeaters), None
+
+
+def pop_logic(design, source_prefix, sink_prefix):
+    """Cells of the pop, found from the registers at its ends."""
+    components = design.components
+    sources = {name for name in components if name.startswith(source_prefix) and design.is_register(name)}
+    sinks = {name for name in components if name.startswith(sink_prefix) and design.is_register(name)}
+    full_cells = design.logic_after(net for source in sources for net in design.outputs(source))
+    paths = full_cells & design.logic_before(net for sink in sinks for net in design.inputs(sink))
+    full_side = full_cells | sources
+
+    def driver_of(net):
+        driver = design.driver(net)
+        return driver[0] if driver else None
+
+    joins = {cell for cell in paths if any(driver_of(net) not in full_side for net in design.inputs(cell))}
+    pop_cells = sorted(cell for cell in joins if not design.logic_before(design.inputs(cell), paths) & joins)
+    if not sources or not sinks:
+        absent = [prefix for prefix, found in ((source_prefix, sources), (sink_prefix, sinks)) if not found]
+        return [], f"no register {' or '.join(prefix + '*' for prefix in absent)}"
+    if not paths:
+        return [], f"no path from {source_prefix}* reaches {sink_prefix}*"
+    if not pop_cells:
+        return [], f"the {len(paths)} cells between {source_prefix}* and {sink_prefix}* take no other signal"
+    return pop_cells, None
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -432,26 +473,9 @@ def main():
     # the fill table's entry states to the request queue that take another signal, where the
     # full condition meets the lookup.
     if args.pop_sources:
-        sources = {name for name in components if name.startswith(args.pop_sources) and design.is_register(name)}
-        sinks = {name for name in components if name.startswith(args.pop_sinks) and design.is_register(name)}
-        full_cells = design.logic_after(net for source in sources for net in design.outputs(source))
-        paths = full_cells & design.logic_before(net for sink in sinks for net in design.inputs(sink))
-        full_side = full_cells | sources
-
-        def driver_of(net):
-            driver = design.driver(net)
-            return driver[0] if driver else None
-
-        joins = {cell for cell in paths if any(driver_of(net) not in full_side for net in design.inputs(cell))}
-        pop_cells = sorted(cell for cell in joins if not design.logic_before(design.inputs(cell), paths) & joins)
-        if not sources or not sinks:
-            absent = [prefix for prefix, found in ((args.pop_sources, sources), (args.pop_sinks, sinks)) if not found]
-            report("pop_reach", False, f"no register {' or '.join(prefix + '*' for prefix in absent)}")
-        elif not paths:
-            report("pop_reach", False, f"no path from {args.pop_sources}* reaches {args.pop_sinks}*")
-        elif not pop_cells:
-            report("pop_reach", False,
-                   f"the {len(paths)} cells between {args.pop_sources}* and {args.pop_sinks}* take no other signal")
+        pop_cells, problem = pop_logic(design, args.pop_sources, args.pop_sinks)
+        if problem:
+            report("pop_reach", False, problem)
         else:
             target = centroid([design.center(cell) for cell in pop_cells])
             group = min(centers, key=lambda g: distance(centers[g], target))

@@ -22,7 +22,7 @@ check-flat-timing: scripts/flat_timing.tcl scripts/check_flat_timing.py
 	@mkdir -p $(FLAT_BUILD)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		session=$(FLAT_BUILD)/$${mode}_$${corner}; rm -f $$session.rpt; \
-		LEVEL=$(FLAT_LEVEL) FLAT_STEP=$(FLAT_STEP) STEP=$(STEP) FLAT_MODE=$$mode CORNERS=$$corner FLAT_PARTITIONS="$(flat_partitions_$(FLAT_LEVEL))" \
+		LEVEL=$(FLAT_LEVEL) FLAT_STEP=$(FLAT_STEP) STEP=$(STEP) SRAM_VIEW=$(SRAM_VIEW) FLAT_MODE=$$mode CORNERS=$$corner FLAT_PARTITIONS="$(flat_partitions_$(FLAT_LEVEL))" \
 			BUILD_DIR=$(BUILD) STAGE_DIR=$(FLAT_BUILD) $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $$session.log 2>&1 \
 			|| { echo "flat timing $$mode $$corner stopped:"; tail -n 5 $$session.log; }; \
 	done; done

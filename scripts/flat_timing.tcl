@@ -7,6 +7,12 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
+# the banks' memory, which the top's settings do not name (SRAM_VIEW, C0's 256x256)
+if {[info exists ::env(SRAM_VIEW)] && $::env(SRAM_VIEW) ne "" && $::env(SRAM_VIEW) ne $sram_master} {
+  lappend cell_lefs $platform/lef/$::env(SRAM_VIEW).lef
+  read_liberty -corner $corner $lib_dir/$::env(SRAM_VIEW).lib
+}
+
 # final netlists, partitions first; FLAT_STEP names a stepping's build folders (_a1)
 set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : ""}]
 read_lef $tech_lef
