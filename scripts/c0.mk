@@ -149,3 +149,18 @@ bench-c0-workload-length: $(WORKLOAD_LENGTH_BUILD)/b0/Vtex_cache_tb $(WORKLOAD_L
 	[ -n "$$b0" ] && [ -n "$$c0" ] || { echo "FAIL workload length: no figure"; exit 1; }; \
 	awk "BEGIN {printf \"locked workload: B0 %.3f ns, C0 %.3f ns, C0 longer by %.3f ns (%.0f cycles of $(C0_PERIOD) ns)\n\", \
 		$$b0, $$c0, $$c0 - $$b0, ($$c0 - $$b0) / $(C0_PERIOD)}"
+
+# C0's coalescer is B0's netlist: the one that C0 synthesizes must equal release 1.3's, which a
+# changed copy must fail
+C0_COALESCER_CHECK := $(BENCH_BUILD)/c0_coalescer_netlist
+c0_coalescer_compare = python3 scripts/release_hashes.py check --build $(1) --against $(RELEASE_HASHES_B0) --steppings b0 \
+	--kinds synth --levels tex_coalescer
+
+.PHONY: check-c0-coalescer-netlist
+check-c0-coalescer-netlist: c0-synth-tex_coalescer scripts/release_hashes.py $(RELEASE_HASHES_B0)
+	@rm -rf $(C0_COALESCER_CHECK) && mkdir -p $(C0_COALESCER_CHECK)/same/b0/tex_coalescer/synth $(C0_COALESCER_CHECK)/changed/b0/tex_coalescer/synth
+	@cp $(C0_BUILD)/tex_coalescer/synth/tex_coalescer.v $(C0_COALESCER_CHECK)/same/b0/tex_coalescer/synth/
+	@(cat $(C0_BUILD)/tex_coalescer/synth/tex_coalescer.v; echo "// changed") > $(C0_COALESCER_CHECK)/changed/b0/tex_coalescer/synth/tex_coalescer.v
+	@if $(call c0_coalescer_compare,$(C0_COALESCER_CHECK)/changed) > $(C0_COALESCER_CHECK)/changed.log; then \
+		cat $(C0_COALESCER_CHECK)/changed.log; echo "check-c0-coalescer-netlist: a changed netlist passed"; exit 1; fi
+	@$(call c0_coalescer_compare,$(C0_COALESCER_CHECK)/same)

@@ -92,7 +92,7 @@ def write(build, steppings):
     return 1 if failed else 0
 
 
-def check(build, listing, steppings, kinds=None):
+def check(build, listing, steppings, kinds=None, levels=None):
     expected = {}
     with open(listing) as handle:
         for number, line in enumerate(handle, 1):
@@ -103,9 +103,10 @@ def check(build, listing, steppings, kinds=None):
                 print(f"FAIL {listing}:{number}: unparsed line: {line.rstrip()}")
                 return 1
             digest, stepping, level, kind, rel = fields
-            if kinds is None or kind in kinds:
+            if (kinds is None or kind in kinds) and (levels is None or level in levels):
                 expected[(stepping, level, kind)] = (digest, rel)
-    files = [entry for entry in release_files(steppings) if kinds is None or entry[2] in kinds]
+    files = [entry for entry in release_files(steppings)
+             if (kinds is None or entry[2] in kinds) and (levels is None or entry[1] in levels)]
     failures = 0
     for stepping, level, kind, rel in files:
         key = (stepping, level, kind)
@@ -146,13 +147,14 @@ def main():
     parser.add_argument("--against", help="the release's list, for 'check'")
     parser.add_argument("--steppings", nargs="+", choices=STEPPINGS, default=["a0", "a1"],
                         help="the steppings that the list fixes")
+    parser.add_argument("--levels", nargs="+", choices=LEVELS, help="check only these levels")
     parser.add_argument("--kinds", nargs="+", choices=("synth", "def", "gds"), help="check only these kinds of file")
     args = parser.parse_args()
     if args.action == "write":
         return write(args.build, args.steppings)
     if not args.against:
         parser.error("check needs --against")
-    return check(args.build, args.against, args.steppings, args.kinds)
+    return check(args.build, args.against, args.steppings, args.kinds, args.levels)
 
 
 if __name__ == "__main__":

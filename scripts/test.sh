@@ -90,5 +90,26 @@ for level in tex_bank tex_coalescer tex_cache; do
   step early-${level}_b0 signoff run signoff/${level}_b0.toml --early build/b0/$level/synth/$level.v -j 4 --out $log/early-${level}_b0
 done
 
+# C0, B0 with one 256x256 a bank: its function checks, its benches, the shared port's cost
+# against B0, its synthesis, whose coalescer must be B0's netlist, and the early checks
+for level in tex_bank tex_coalescer tex_cache; do
+  signoff run signoff/${level}_c0.toml --only lock,design,bench,mutants,coverage -j 4 --out $log/function-${level}_c0 \
+    >"$log/function-${level}_c0.log" 2>&1 &
+  eval "pid_$level=$!"
+done
+step bench-c0 make bench-c0
+step bench-c0-gate-bad make bench-c0-gate-bad
+step bench-c0-shared-port make bench-c0-shared-port
+step bench-c0-shared-port-bad make bench-c0-shared-port-bad
+step synthesis-c0 make c0-synth
+step c0-coalescer-netlist make check-c0-coalescer-netlist
+for level in tex_bank tex_coalescer tex_cache; do
+  eval "wait \$pid_$level"
+  result function-${level}_c0 $?
+done
+for level in tex_bank tex_coalescer tex_cache; do
+  step early-${level}_c0 signoff run signoff/${level}_c0.toml --early build/c0/$level/synth/$level.v -j 4 --out $log/early-${level}_c0
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
