@@ -166,6 +166,25 @@ proc set_layers {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# global-route capacity by layer, and in regions where a stepping's settings close some layers
+# (route_region_adjustments: {box} {layers} share, with the box in terms of the placed instances)
+proc apply_route_adjustments {} {
+  global route_adjustments route_region_adjustments
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![info exists route_region_adjustments]} {
+    return
+  }
+  foreach {box layers adjustment} $route_region_adjustments {
+    set region [uplevel #0 [list subst $box]]
+    foreach layer $layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+    puts "route: capacity of $layers cut by $adjustment in [lmap value $region {format %.2f $value}]"
+  }
+}
+
 proc save_stage {} {
   global level stage_dir
   file mkdir $stage_dir

@@ -27,9 +27,7 @@ if {$path_stage eq "place"} {
   read_constraints
   set_layers
   set_wire_rc -clock -layer $clock_wire_layer
-  foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  apply_route_adjustments
   global_route -allow_congestion
   estimate_parasitics -global_routing
   if {[signoff_extraction_on]} {

@@ -15,9 +15,7 @@ file mkdir $stage_dir
 file delete $stage_dir/timing.txt
 
 # global route
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 # the route is kept even with overflow, so that its reports can be read
 file delete $stage_dir/congestion.rpt
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose

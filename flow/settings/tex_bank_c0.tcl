@@ -13,8 +13,8 @@ set sram_halo_pin_side 3.0
 set sram_halo 1.08
 
 # pins and layers
-# u_bank0 is mirrored at the top, and no mirror maps the M4 and the M6 tracks onto
-# themselves at once, so the bank's pins stay on M4
+# the bank's pins stay on M4, as in B0, whose mirrored u_bank0 could not keep the M4 and the
+# M6 tracks at once
 set pin_layers_vertical_edges {M4}
 set pin_layers_horizontal_edges {M5}
 # the response pins take the south end of the west edge, beside the sram's read data pins
@@ -102,13 +102,9 @@ set route_overflow_limit 10
 # -16.8 ps, and from +0.5 to -8.3 ps with the balanced tree, so hold is repaired once more on
 # the detailed routes, as at the top.
 set eco_hold_margin 10
-# B0: the first B0 layout (flow of f06fd7f) ended at +16.7 ps of setup in the flow and +1.8 ps at
-# sign-off, on the fill_data inputs behind their hold cells, so setup is repaired on the detailed
-# routes as well, to this margin.
-set eco_setup_margin 20
-# The detailed routes are extracted as sign-off extracts them. The layout tool's extraction
-# read the fill_data inputs up to 14.7 ps better than sign-off (release 1.2), since their
-# input buffers stand 16 to 85 um from the pins, at the end of long straight wires.
+# the detailed routes are extracted as sign-off extracts them, so setup on them is repaired to
+# a margin sized from C0's own difference to sign-off (runs/c0_margins.rst)
+set eco_setup_margin 5
 set signoff_extraction 1
 # regions whose track use global routing reports, found from the placed sram
 set route_regions {

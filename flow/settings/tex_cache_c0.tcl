@@ -58,12 +58,16 @@ set spare_ties_kept 1
 # placement
 # The u_bank3 relays stand in the junction, beside the bank's pins, so that each bus's long
 # half is a full cycle of the top's own. The fill relay splits its bus from the L2 arbiter at
-# the west end of the south strip, halfway to the bank.
+# the west end of the south strip, halfway to the bank. In C0 the issue and credit relays
+# stand there too: from the junction, the coalescer's issue buses to u_bank3 took repeaters
+# at the junction's north end, beside the notch, and their wires then ran round the bank
+# column through the south strip, some 300 um a stage, up to 0.34 ns of slew against
+# 0.32 ns at sign-off (second layout).
 set relay_places {
   {u_bank3_response_relay.*} {[box_x2 u_bank2]+1.5 2 [box_x1 u_bank3]-1.5 40}
-  {u_bank3_request_relay.* u_bank3_credit_relay.* u_bank3_head_relay.* u_bank3_invalidate_relay.*
-    u_bank3_l2_relay.* u_bank3_l2_credit_relay.*} {[box_x2 u_bank2]+1.5 40 [box_x1 u_bank3]-1.5 [box_y2 u_bank3]-2}
-  {u_bank3_fill_relay.*} {[box_x1 u_bank2]+2 2 [box_x1 u_bank2]+60 [box_y1 u_bank2]-2}
+  {u_bank3_head_relay.* u_bank3_invalidate_relay.* u_bank3_l2_relay.* u_bank3_l2_credit_relay.*}
+    {[box_x2 u_bank2]+1.5 40 [box_x1 u_bank3]-1.5 [box_y2 u_bank3]-2}
+  {u_bank3_fill_relay.* u_bank3_request_relay.* u_bank3_credit_relay.*} {[box_x1 u_bank2]+2 2 [box_x1 u_bank2]+60 [box_y1 u_bank2]-2}
 }
 # at 0.75 the crossbar region packed its own wiring into the gcells where the buses enter it
 set place_density 0.60
@@ -109,22 +113,31 @@ set port_hold_setup_reserve 130
 
 # global and detailed route
 set route_adjustments {M2 0.3 M3 0.15 M4-M7 0.1}
-# C0 extracts its routes as sign-off does from its first run, so its margins on the routes are
-# sized from its own difference to sign-off on the port paths (runs/c0_margins.rst)
-set route_setup_margin 10
+# C0 extracts its routes as sign-off does, and its first layout read the worst port path
+# 1.9 ps better than sign-off and hold 0.1 ps worse (runs/c0_margins.rst), so repair on the
+# global and the detailed routes keeps 5 ps
+set route_setup_margin 5
 # After the status_clear budget moved the placement, global routing stalled with 54 gcell
 # edges each one track over, scattered over the crossbar region (7 in the release run of
 # 756d05d); detailed routing takes those, and its violations are judged after fill.
 set route_overflow_limit 60
-# Detailed routing of the clock nets took one scan path from +23.1 ps of hold at SS on the
-# global routes to -0.1 ps, so hold is repaired once more on the detailed routes. At a margin
-# of 10 ps that repair found 216 endpoints and put in 1,881 cells, whose routing failed; the
-# margin covers the few picoseconds between the flow's extraction and sign-off's.
-set eco_hold_margin 4
-set eco_setup_margin 10
+# Hold is repaired once more on the detailed routes, where only real misses are mended. At any
+# margin of 0 or more the repair also pads endpoints whose hold is narrow but met, which in the
+# first layout took 392 cells, rerouted 1,232 nets and cost an L2 fill input 19.5 ps of setup
+# (+14.3 ps before, -5.2 ps after), with hold at +7.7 ps before it.
+set eco_hold_margin -0.01
+set eco_setup_margin 5
 # the detailed routes are extracted as sign-off extracts them, and the port reference is
 # picked again on their parasitics
 set signoff_extraction 1
+# The channel between u_bank2 and u_bank1 ends 6 um above the notch, where wires could drop
+# into the junction beside the bank column. In the first layout 24 nets from the crossbar
+# region took that way to u_bank3's relays, 140 um in a channel that holds no repeater, and
+# reached 0.49 ns of slew against 0.32 ns at sign-off, so the channel's east mouth is closed
+# to the global routes and the buses keep to the south strip.
+set route_region_adjustments {
+  {[expr {[box_x2 u_bank2] - 4.0}] [box_y2 u_bank2] [expr {[box_x2 u_bank2] + 1.08}] [box_y1 u_bank1]} {M2 M3 M4 M5 M6} 1.0
+}
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
   crossbar {0 0 [box_x1 u_bank2] [box_y1 u_coalescer]}
