@@ -292,3 +292,79 @@ of its M3 tracks. On the frozen 442 um outline the buses from the north enter th
 region through the west channel and a 16.5 um west region beside it, whose routed track use
 is 70% on M3 and under 50% on M5 and M7, the south strip carries ``u_bank3``'s buses at 40%
 of its horizontal tracks or less, and the global route leaves one track over capacity.
+
+Derivative C0
+-------------
+
+Before C0 was built, its plan, draft limits and work order went through a review of the same
+kind, against B0's RTL, floorplan scripts and settings, the specification's floorplan and
+outline sections, the B0 power record and the two SRAM views. Its findings C1 to C8 are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The box estimate left out the west column. The top floorplan stops unless the
+       coalescer ends 27 um below ``u_bank0``'s top with 26 um left for the L2 region, and
+       the crossbar region below the coalescer is 193 um tall, so B0's 182 um coalescer gives
+       a side of at least 428 um against the 160,000 um2 goal.
+     - serious
+     - The west column is the box's fifth bound. The coalescer is laid out again in 645
+       rows, ``u_bank0`` stands unmirrored with its response pins facing the west region,
+       so no opening is needed, and the crossbar region keeps B0's 14,282 um2. The side is
+       391 um.
+     - C0's top floorplan (its log gives each bound), ``runs/c0_area.rst``, sign-off goal
+       ``die_area_um2`` of ``tex_cache_c0``
+   * - C2
+     - Only release 1.1's files were hashed, the bank floorplan script that every stepping
+       runs places exactly four SRAMs, and B0's RTL list reads its common folder by wildcard.
+     - serious
+     - Release 1.3's B0 was rebuilt from its release commit, found equal to the release run
+       in all nine files and hashed into ``runs/release_1_3_b0.sha256``. The one-SRAM
+       placement and every other flow change sit behind settings that only C0 sets, and C0's
+       RTL is a tree of its own.
+     - ``check-release-netlists`` in CI, ``check-release-hashes`` in the release run, each
+       with its bad case
+   * - C3
+     - Counting the 256x256 at a 64x256's energy would cut C0's power by some 53 mW that
+       nothing measured.
+     - serious
+     - Each 256x256 counts as the four arrays it replaces, 26.4 mW, the block's workload
+       power is held to B0's 175.3 mW, and power is also reported without the counted term.
+     - sign-off ``power`` and goal ``power_mw`` of ``tex_cache_c0``, ``runs/c0_area.rst``
+   * - C4
+     - The plan gave a bank 32 KB.
+     - minor
+     - A bank holds 8 KB.
+     - the specification, Derivative C0
+   * - C5
+     - The workload's timed phases have no fills and its warm-up is bound by the fill port,
+       so it cannot show the shared port's cost.
+     - minor
+     - A test of C0's own mixes hits and misses in one bank and runs the same stimulus on
+       B0's and C0's RTL.
+     - ``bench-c0-shared-port`` and its bad case
+   * - C6
+     - The reused coalescer's issue pins sit at B0's bank heights.
+     - minor
+     - C0's coalescer takes each bank's issue pins on the part of its east edge that faces
+       that bank.
+     - C0's coalescer floorplan (``issue_pin_spans``)
+   * - C7
+     - The bank's west edge shrinks to about 89 um, and the response group alone needs about
+       26.5 um at B0's pin pitch.
+     - minor
+     - C0's bank places its own pins, the response group in the south 35% of the edge.
+     - ``check-floorplan`` on C0's bank, sign-off of ``tex_bank_c0``
+   * - C8
+     - The SRAM's read and write data pins lie in two bands of its edge.
+     - minor
+     - The SRAM stands unflipped at the east edge, so ``rd_out`` faces the response pins at
+       the south and ``wd_in`` the fill data pins above them.
+     - C0's bank floorplan, ``runs/c0_area.rst``

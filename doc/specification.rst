@@ -788,21 +788,68 @@ four of Outline side, the west column:
 
    S \ge y_{coal} + h_{coal} + h_{L2}, \quad y_{coal} = A_{crossbar} / (w_{col} + c_{west} + w_{west})
 
-where the crossbar region below the coalescer keeps B0's area (74 x 193 um), so that its
-cell density stays at B0's or below. In B0 the coalescer also had to end 27 um below the top
-of ``u_bank0``, whose response pins face west there. C0 drops that opening: the response bus
-of ``u_bank0`` turns south in the west region and over the coalescer on M7, which the
-coalescer leaves free.
+where the crossbar region below the coalescer keeps B0's area (74 x 193 um, 14,282 um2), so
+that its cell density stays at B0's or below. In B0 the coalescer also had to end 27 um below
+the top of ``u_bank0``, whose mirrored response pins face west there. C0 drops that opening:
+``u_bank0`` stands unmirrored, so its response pins take the south end of its west edge and
+face the west region some 40 um above the crossbar region, into which the bus turns south.
+
+The west leg and the west column bind together, and the coalescer's shape is chosen to
+balance them: at 645 rows its width keeps the west leg at 390.2 um, and its height leaves the
+west column at 390.0 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Quantity
+     - C0
+     - B0
+   * - bank, die
+     - 118.96 x 87.48 um, 10,407 um2 (core 116.80 x 85.32 um)
+     - 146.88 x 116.10 um, 17,053 um2
+   * - coalescer, die
+     - 44.66 x 176.31 um, 7,874 um2 (core 42.50 x 174.15 um)
+     - 42.50 x 182.25 um, 7,746 um2
+   * - w_col, c_west, w_west
+     - 47.66, 12 and 16.5 um
+     - 45.50, 12 and 16.5 um
+   * - crossbar region
+     - 76.16 x 187.65 um
+     - 74.0 x 193.0 um
+   * - west leg, south leg, stack, notch
+     - 390.2, 371.1, 342.4 and 311.6 um
+     - 441.8, 424.8, 428.3 and 407.0 um
+   * - west column
+     - 390.0 um (187.65 + 176.31 + 26)
+     - 428.3 um with the opening (193 + 182.25 + 27 + 26)
+   * - S
+     - 391 um, a box of 152,881 um2
+     - 442 um, a box of 195,364 um2
+
+S is fixed at 391 um from C0's RTL freeze, commit ``a9588d5``, whose netlists the outlines
+above were built from.
+
+Two routes of the top differ from B0's. The channel between ``u_bank2`` and ``u_bank1`` ends
+6 um above the notch, so wires could leave it at its east end and drop into the junction
+beside the bank column, where no repeater can stand. Its east mouth is closed to the global
+routes, and the buses to ``u_bank3`` keep to the south strip. ``u_bank3``'s issue and credit
+relays stand with its fill relay at the south strip's west end, so that the coalescer's issue
+buses reach them through the crossbar region and go on along the south strip.
 
 Clock-tree targets of C0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are stated before C0's first tree. The bank is about two thirds of B0's in each
 direction, and B0's bank tree came out at 247 to 268 ps before its root delay cells, so C0's
-bank aims at 260 ps within 30 ps without them. The coalescer keeps B0's 280 ps within 40 ps.
+bank aims at 260 ps within 30 ps. The coalescer keeps B0's 280 ps within 40 ps.
 The top's registers lie some 530 um from its clock pin in a 391 um box, against some 600 um in
 B0's, so its target is 550 ps within 70 ps. Register skew stays at most 30 ps in each
 partition, 40 ps at the top for ``core_clk`` and 40 ps for ``ring_clk``.
+
+The first trees came out under both partitions' floors, the bank's at 220 ps once routed and
+the coalescer's at 239.9 ps after the tree stage, so each takes two ``BUFx12f`` at its root,
+which move every sink alike.
 
 Limits
 ~~~~~~
