@@ -160,6 +160,47 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
 
 The spans are read from the block's abstract from the release run of commit da48e4c, pin edge to pin edge. Against release 1.0 the ``texel_*``, ``l2_*`` and ring pins moved by up to 6.6 um, because the pin placer saw the partitions' new abstracts.
 
+C0 outline and pins
+~~~~~~~~~~~~~~~~~~~
+
+C0 keeps the same rule in a box of S = 391 um (152,881 um2), so its notch is 195.5 um wide
+and 273.7 um tall, and it routes on M1 to M7 as the others do. It is laid out for a smaller
+SM, whose floorplan must take its outline and pins: a C0 block does not drop into the
+floorplan of A0, A1 and B0. Its pins keep their edges and layers at C0's own positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Ports
+     - Span (um, from the lower-left corner)
+   * - west
+     - M4, M6
+     - ``req_valid``, ``req_ready``, ``req_sector``, ``req_word``
+     - y 188.9 to 308.5
+   * - west
+     - M4, M6
+     - ``texel_valid``, ``texel_data``
+     - y 42.5 to 165.0
+   * - north of the west leg
+     - M5
+     - ``l2_*``
+     - x 64.6 to 169.7
+   * - south
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``
+     - x 47.7 to 219.0
+   * - south
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - x 340.7 to 357.0
+
+The spans are read from the finished C0 top of the release run of commit bc4f908, pin edge
+to pin edge. ``core_clk`` stands at x = 56.5 um and ``ring_clk`` at x = 347.0 um. For the drop
+analysis each of C0's four 256x256 SRAMs counts as 26.4 mW, the four 64x256 arrays that it
+replaces, and C0 splits the 3% as B0 does, 1.8% to the top and 1.2% to each partition.
+
 Power
 -----
 
@@ -290,6 +331,13 @@ Their ports and registers are the same, and they behave differently in two place
    * - STATUS.REPLAY_FULL (offset 1, bit 3)
      - reads 0
      - set when the replay queue fills, cleared by a write of 1
+
+C0 is B0 with one 256x256 SRAM in each bank, in a 391 um box of its own. It has B0's ports,
+registers, function and cycle, so it also behaves as A1, but for one timing: in C0 a fill
+and a read of the same bank cannot share the bank's one SRAM, so a read waits a cycle behind
+each fill written into its bank. Hits without conflicts see no fill, so the hit latency
+(11 cycles) and the peak of one quad per cycle are B0's. The cost on mixed traffic is given
+in ``runs/c0_area.rst``.
 
 B0 behaves as A1 in every cycle. The block has no register that tells the steppings apart. The A1 block is the A0 top layout
 with the A1 partitions in place. The A0 top already holds the net into the coalescer's

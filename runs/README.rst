@@ -524,6 +524,62 @@ before the clock tree and routing, and are left blank.
      -
      -
      - `b0_power.rst`_
+   * - C0 bank and coalescer, first trees
+     - trial before ae328cb
+     - tex_bank, tex_coalescer (C0)
+     - finished; bank tree 220 ps routed, coalescer 239.9 ps at the tree stage, under their
+       floors
+     - +48.1 bank
+     - 0
+     - +17.2 bank (FF)
+     - 0
+     - 0
+     - 2,827.9 bank
+     - `c0_area.rst`_
+   * - C0 top, first layout
+     - ae328cb
+     - tex_cache (C0)
+     - finished; 24 slew misses at sign-off
+     - -5.2 (sign-off -7.1)
+     - -5.2
+     - +7.9 (FF)
+     - 50
+     - 0
+     - 9,289.6
+     - `c0_margins.rst`_
+   * - C0 top, channel mouth closed, hold padding off
+     - bc4f908 without its relay change
+     - tex_cache (C0)
+     - finished; 6 slew misses at sign-off
+     - +20.6 (sign-off +22.0)
+     - 0
+     - +6.4 (FF)
+     - 6
+     - 0
+     - 9,260.0
+     - `c0_area.rst`_
+   * - C0 top, u_bank3's issue and credit relays in the south strip
+     - bc4f908
+     - tex_cache (C0)
+     - finished; sign-off slack and electrical pass
+     - +12.2 (sign-off +20.9)
+     - 0
+     - +6.7 (FF)
+     - 7
+     - 0
+     - 9,210.8
+     - `c0_area.rst`_
+   * - C0 top with a buffer on each leaf clock net of the ring region and the junction
+     - trial on bc4f908
+     - tex_cache (C0)
+     - finished; register skew 49.4 ps, not kept
+     - +8.8
+     - 0
+     - +9.6 (FF)
+     - 9
+     -
+     - 9,178.1
+     - ``signoff/pending``
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -545,3 +601,5 @@ before the clock tree and routing, and are left blank.
 .. _b0_speed_grade.rst: b0_speed_grade.rst
 .. _b0_extraction_gap.rst: b0_extraction_gap.rst
 .. _b0_power.rst: b0_power.rst
+.. _c0_area.rst: c0_area.rst
+.. _c0_margins.rst: c0_margins.rst
