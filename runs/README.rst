@@ -580,6 +580,18 @@ before the clock tree and routing, and are left blank.
      -
      - 9,178.1
      - ``signoff/pending``
+   * - C0 top with a buffer on each leaf clock net of the ring region, the junction and the L2
+       region
+     - trial on bc4f908
+     - tex_cache (C0)
+     - finished; register skew 46.4 ps, not kept
+     - +7.3
+     - 0
+     - +9.0 (FF)
+     - 5
+     -
+     - 9,195.3
+     - ``signoff/pending``
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
