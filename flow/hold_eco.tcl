@@ -29,6 +29,66 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# clock leaves
+# Routing spreads the registers that the tree builder balanced. Where a level's settings ask
+# for it (clock_leaf_balance: limit in ps, cell), each leaf whose registers are clocked more
+# than the limit ahead of the registers' mean on the routed, extracted clock nets takes the
+# cell at its driver, ahead of the repairs of this stage.
+if {[info exists clock_leaf_balance]} {
+  lassign $clock_leaf_balance leaf_limit leaf_cell
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set all_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[$load getMaster] isBlock] || [string match ICG* [[$load getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend pins [get_pins "[$load getName]/CLK"]
+    }
+    if {$leaf && [llength $pins] > 0 && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend leaves [list $inst $pins]
+      lappend all_pins {*}$pins
+    }
+  }
+  set sum 0.0
+  foreach pin $all_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set register_mean [expr {$sum / max(1, [llength $all_pins])}]
+  set leaf_count 0
+  foreach leaf $leaves {
+    lassign $leaf inst pins
+    set leaf_sum 0.0
+    foreach pin $pins {
+      set leaf_sum [expr {$leaf_sum + [get_property $pin arrival_max_rise]}]
+    }
+    if {$leaf_sum / [llength $pins] < $register_mean - $leaf_limit} {
+      lassign [[$inst findITerm Y] getAvgXY] found x y
+      insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_leaf_$leaf_count -net_name clknet_leaf_$leaf_count
+      incr leaf_count
+    }
+  }
+  puts "hold eco: $leaf_count of [llength $leaves] clock leaves more than $leaf_limit ps ahead of the mean [format %.1f $register_mean] ps take a $leaf_cell"
+}
+
 if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
