@@ -847,7 +847,9 @@ The top's registers lie some 530 um from its clock pin in a 391 um box, against 
 B0's, so its target is 550 ps within 70 ps. Register skew stays at most 30 ps in each
 partition, 40 ps at the top for ``core_clk`` and 40 ps for ``ring_clk``.
 
-The first trees came out under both partitions' floors, the bank's at 220 ps once routed and
+The tree stage stops outside those tolerances, and the project's own check holds each
+insertion delay within 10% of its target (26, 28 and 55 ps). The first trees came out under
+both partitions' floors, the bank's at 220 ps once routed and
 the coalescer's at 239.9 ps after the tree stage, so each takes two ``BUFx12f`` at its root,
 which move every sink alike.
 

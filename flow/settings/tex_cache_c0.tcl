@@ -87,6 +87,11 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_skew 40
+# The routes slowed the crowded regions' clock nets more than the open ones', and the top of
+# release run bc4f908 ended at 48.8 ps of register skew against 40 ps, so the leaves clocked
+# more than 12 ps ahead of the mean on the routed, extracted nets take a buffer at their
+# driver (runs/c0_clock_skew.rst).
+set clock_leaf_balance {12 BUFx12f_ASAP7_75t_R}
 
 # repair after the tree
 set cts_setup_margin 0

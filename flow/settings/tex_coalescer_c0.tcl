@@ -73,6 +73,10 @@ set port_hold_setup_reserve 130
 set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
 set route_setup_margin 20
 set route_overflow_limit 10
+# The scan enable's net to the replay entries' clock gates reached 0.49 ns of slew against
+# 0.32 ns at sign-off in C0's first coalescer (release run of bc4f908), since case analysis
+# holds scan_en in the flow and repair passed its nets over.
+set repair_held_ports {scan_en}
 # regions whose track use global routing reports: the halves of the column
 set route_regions {
   south_half {0 0 [die_x2] [expr {[die_y2] / 2}]}
