@@ -61,9 +61,15 @@ arises. Its own check gives:
 
 and sign-off's slack and electrical checks pass on that layout (setup +20.9 ps, hold
 +7.8 ps). The leaf balance is in ``flow/hold_eco.tcl`` behind the setting
-``clock_leaf_balance``, which no configuration sets yet. The region delays of the first two
-trials are not kept.
+``clock_leaf_balance``, which C0's top now sets. The region delays of the first two trials
+are not kept.
 
-Not done: C0's settings take the leaf balance only with the next release run, which must
-also sign off C0's top whole on it (power, IR, DRC and the rest were not run on the trial
-layout). A0's and B0's tops, whose files are fixed by their releases, were not tried.
+With the leaf balance set, and C0's coalescer laid out again with its ``scan_en`` nets
+repaired (its release layout failed sign-off's electrical check on their slew), the head's
+C0 top gives 31.8 ps (511.7 to 543.5 ps, 34 of 859 leaves buffered), sign-off's slack and
+electrical checks pass (setup +4.7 ps, hold +8.4 ps), and all of C0's own checks and its
+flat timing pass.
+
+Not done: a whole sign-off of C0's top on that layout (power, IR, DRC and the rest were not
+run), which the next release run gives. A0's and B0's tops, whose files are fixed by their
+releases, were not tried.
