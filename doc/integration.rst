@@ -307,6 +307,11 @@ latest insertion delay falls from slow to fast, and the manifest matches the fil
 check was seen to fail on a copy without its LEF, a view without ``scan_en`` and a fast view
 that was the slow one.
 
+The views of C0 were built the same way from the layouts of the run of commit bc4f908 and
+pass the same check. C0's coalescer and top were laid out again after that run (the
+coalescer's ``scan_en`` slew, the top's register skew), so those views are not for
+integration until release 1.4 is complete, and C0's clock latencies are not given here yet.
+
 The sign-off command has not read the views, and no flat timing of the block was run on
 them; sign-off and flat timing read the layouts that the views were written from.
 
