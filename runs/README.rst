@@ -592,6 +592,17 @@ before the clock tree and routing, and are left blank.
      -
      - 9,195.3
      - ``signoff/pending``
+   * - C0 coalescer with its scan_en nets repaired, top with the clock leaf balance
+     - 7af53de
+     - tex_coalescer, tex_cache (C0)
+     - finished; sign-off slack and electrical pass, top skew 31.8 ps
+     - +12.6 coalescer, +4.7 top (sign-off)
+     - 0
+     - +8.2 coalescer, +8.4 top (sign-off)
+     -
+     - 0
+     - 3,894.4 coalescer, 9,241.2 top
+     - `c0_clock_skew.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst
@@ -615,3 +626,4 @@ before the clock tree and routing, and are left blank.
 .. _b0_power.rst: b0_power.rst
 .. _c0_area.rst: c0_area.rst
 .. _c0_margins.rst: c0_margins.rst
+.. _c0_clock_skew.rst: c0_clock_skew.rst
