@@ -144,6 +144,51 @@ global_route -end_incremental
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 puts "hold eco: $added cells added, $altered resized or moved, [dict size $changed] nets routed again"
 
+# router retries
+# Where a level's settings ask for it (eco_route_retries: rounds and keep-out in um), the nets
+# that the router's report names in a violation lose their wires and are routed again while
+# violations remain. Where a marker names a cell or block, a blockage on the marker's layer,
+# the keep-out larger than the marker, holds the net's new route off it during that round.
+# The stage fails if any violation is left after fill.
+if {[info exists eco_route_retries]} {
+  lassign $eco_route_retries retry_rounds retry_keepout
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout [expr {round($retry_keepout * $dbu)}]
+  for {set round 1} {$round <= $retry_rounds} {incr round} {
+    set markers [violation_markers $stage_dir/route_drc.rpt]
+    if {[llength $markers] == 0} {
+      break
+    }
+    set nets {}
+    set blockages {}
+    foreach marker $markers {
+      lassign $marker names instances layer x1 y1 x2 y2
+      foreach name $names {
+        dict set nets $name 1
+      }
+      if {[llength $instances] > 0} {
+        lappend blockages [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+          [expr {round($x1 * $dbu) - $keepout}] [expr {round($y1 * $dbu) - $keepout}] \
+          [expr {round($x2 * $dbu) + $keepout}] [expr {round($y2 * $dbu) + $keepout}]]
+      }
+    }
+    global_route -start_incremental
+    foreach name [dict keys $nets] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    puts "hold eco: retry $round routed [dict size $nets] nets again with [llength $blockages] blockages,\
+      [count_violations $stage_dir/route_drc.rpt] violations left"
+  }
+}
+
 # fill and supplies
 filler_placement $fill_cells
 connect_supplies
@@ -156,6 +201,9 @@ puts $report "hold eco: $added cells added, $altered resized or moved, [dict siz
 puts $report "router violations after fill: $violations"
 close $report
 puts "hold eco: $violations router violations after fill"
+if {[info exists eco_route_retries] && $violations > 0} {
+  error "hold eco: $violations router violations left after $retry_rounds retries"
+}
 
 report_figures
 save_stage

@@ -172,6 +172,35 @@ proc count_violations {file} {
   return $count
 }
 
+# the markers of a router check report, each as the nets and the cells or blocks that it
+# names, its layer and its box in um
+proc violation_markers {file} {
+  set markers {}
+  set names {}
+  set instances {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "*srcs:*" $line]} {
+      set names {}
+      set instances {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+      foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+        lappend instances $name
+      }
+    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line \
+                 match x1 y1 x2 y2 layer]} {
+      lappend markers [list $names $instances $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  close $channel
+  if {[llength $markers] != [count_violations $file]} {
+    error "violation_markers: [count_violations $file] markers in $file, [llength $markers] read"
+  }
+  return $markers
+}
+
 # tracks over capacity in a global route congestion report
 proc overflow_tracks {file} {
   set tracks 0

@@ -92,6 +92,11 @@ set cts_max_skew 40
 # more than 12 ps ahead of the mean on the routed, extracted nets take a buffer at their
 # driver (runs/c0_clock_skew.rst).
 set clock_leaf_balance {12 BUFx12f_ASAP7_75t_R}
+# The router of the last stage can leave a fault where its new routes meet crowded ones, and
+# sign-off's drc and lvs fail on any (3 shorts along u_bank2's east edge on a head layout).
+# The nets it names are routed again, up to three rounds, kept 0.2 um off a marker at a
+# block's edge, and the stage fails on any fault left after fill.
+set eco_route_retries {3 0.2}
 
 # repair after the tree
 set cts_setup_margin 0
@@ -139,9 +144,15 @@ set signoff_extraction 1
 # into the junction beside the bank column. In the first layout 24 nets from the crossbar
 # region took that way to u_bank3's relays, 140 um in a channel that holds no repeater, and
 # reached 0.49 ns of slew against 0.32 ns at sign-off, so the channel's east mouth is closed
-# to the global routes and the buses keep to the south strip.
+# to the global routes and the buses keep to the south strip. Closed on M2 to M6 only, the
+# mouth was still overflowed on the head's layouts by some ten repaired nets from the junction
+# to the crossbar region, which climbed on M7 beside u_bank2's east edge, and the router left 4
+# faults there (3 shorts at sign-off). Of three trials from the route stage, half the mouth's
+# capacity routed clean after the last stage's retry but brought back the slew (0.42 ns on
+# one of those nets), 0.75 left 6 faults, and closing M7 as well routed clean, with sign-off's
+# slack, electrical, routing and lvs checks passing (runs/c0_clock_skew.rst).
 set route_region_adjustments {
-  {[expr {[box_x2 u_bank2] - 4.0}] [box_y2 u_bank2] [expr {[box_x2 u_bank2] + 1.08}] [box_y1 u_bank1]} {M2 M3 M4 M5 M6} 1.0
+  {[expr {[box_x2 u_bank2] - 4.0}] [box_y2 u_bank2] [expr {[box_x2 u_bank2] + 1.08}] [box_y1 u_bank1]} {M2 M3 M4 M5 M6 M7} 1.0
 }
 # regions whose track use global routing reports, found from the placed partitions
 set route_regions {
