@@ -57,6 +57,23 @@ and listed as open. The slow view of the B0 block gives ``core_clk`` a minimum p
 budgets are A0's: 400 ps outside on the request and texel ports, 550 ps on the L2 ports and
 5 ns on the ring ports, because the neighbours' delays do not shrink with the grade.
 
+The C0 views, from the layouts of the release run of commit 3489b04, give these figures on
+the same terms:
+
+============ ================= ============ ============ ============
+Clock        Level             slow (ps)    typical (ps) fast (ps)
+============ ================= ============ ============ ============
+``core_clk`` block             442 to 557   322 to 406   247 to 318
+``ring_clk`` block             260 to 277   193 to 204   152 to 161
+``core_clk`` ``tex_bank``      160 to 236   115 to 170   88 to 133
+``core_clk`` ``tex_coalescer`` 277 to 313   200 to 229   154 to 182
+============ ================= ============ ============ ============
+
+The routed skew of the C0 top's own registers is 46.9 ps at SS, above the 40 ps target and
+listed as open. The slow view of the C0 block gives ``core_clk`` a minimum period of 858.1 ps
+and ``ring_clk`` one of 724.7 ps, against the 909 ps and 10 ns cycles, and its port budgets
+are B0's.
+
 Resets
 ------
 
@@ -196,7 +213,7 @@ floorplan of A0, A1 and B0. Its pins keep their edges and layers at C0's own pos
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
      - x 340.7 to 357.0
 
-The spans are read from the finished C0 top of the release run of commit bc4f908, pin edge
+The spans are read from the finished C0 top of the release run of commit 3489b04, pin edge
 to pin edge. ``core_clk`` stands at x = 56.5 um and ``ring_clk`` at x = 347.0 um. For the drop
 analysis each of C0's four 256x256 SRAMs counts as 26.4 mW, the four 64x256 arrays that it
 replaces, and C0 splits the 3% as B0 does, 1.8% to the top and 1.2% to each partition.
@@ -307,10 +324,8 @@ latest insertion delay falls from slow to fast, and the manifest matches the fil
 check was seen to fail on a copy without its LEF, a view without ``scan_en`` and a fast view
 that was the slow one.
 
-The views of C0 were built the same way from the layouts of the run of commit bc4f908 and
-pass the same check. C0's coalescer and top were laid out again after that run (the
-coalescer's ``scan_en`` slew, the top's register skew), so those views are not for
-integration until release 1.4 is complete, and C0's clock latencies are not given here yet.
+The views of C0 were built the same way from the layouts of the release run of commit
+3489b04 and pass the same check.
 
 The sign-off command has not read the views, and no flat timing of the block was run on
 them; sign-off and flat timing read the layouts that the views were written from.

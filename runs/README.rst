@@ -603,6 +603,78 @@ before the clock tree and routing, and are left blank.
      - 0
      - 3,894.4 coalescer, 9,241.2 top
      - `c0_clock_skew.rst`_
+   * - C0 top, whole sign-off of the head layout
+     - 1ce2293
+     - tex_cache (C0)
+     - whole sign-off: routing and lvs fail on 4 router faults (3 shorts) at the mouth of the
+       channel between u_bank2 and u_bank1
+     - +4.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 8
+     - 5
+     - 9,241.2
+     - `c0_clock_skew.rst`_
+   * - C0 top, the channel's mouth at half capacity, router retries
+     - trial on 1ce2293
+     - tex_cache (C0)
+     - finished; sign-off electrical fails, 0.42 ns of slew on a net through the channel
+     - +7.1
+     - 0
+     - +7.9 (FF)
+     - 30
+     - 0
+     - 9,224.6
+     - `c0_clock_skew.rst`_
+   * - C0 top, the channel's mouth at 0.75 of its capacity
+     - trial on 1ce2293
+     - tex_cache (C0)
+     - stopped in the repair stage; 6 router faults after the route stage
+     -
+     -
+     -
+     - 4
+     - 6
+     - 9,156.7 (route stage)
+     - `c0_clock_skew.rst`_
+   * - C0 top, the channel's mouth closed on M7 as well
+     - 3489b04
+     - tex_cache (C0)
+     - finished; sign-off slack, electrical, routing and lvs pass, register skew 46.9 ps
+     - +4.3 (sign-off +2.5)
+     - 0
+     - +7.5 (FF) (sign-off +7.6)
+     - 24
+     - 0
+     - 9,224.4
+     - `c0_clock_skew.rst`_
+   * - release 1.4 attempt, make signoff SIGNOFF_RECORD=1 on a clean checkout, then make
+       handoff
+     - bc4f908
+     - all twelve configurations
+     - GDS, whole sign-off runs: A0, A1, B0 and C0's bank SIGNOFF PASS, A0, A1 and B0 files
+       equal to their releases; C0's coalescer fails electrical (scan_en slew), C0's top
+       levels only; hand-off passes at all four steppings
+     - +20.9 top, +54.2 bank, +14.2 coalescer (C0, sign-off)
+     - 0
+     - +7.2 top, +13.6 bank, +9.1 coalescer (C0, sign-off)
+     - 7
+     - 0
+     - 9,210.8 (65,206 cells, C0 top)
+     - `c0_area.rst`_
+   * - release 1.4, make signoff SIGNOFF_RECORD=1 on a clean checkout, then make handoff
+     - 3489b04
+     - all twelve configurations
+     - GDS, whole sign-off runs: all twelve SIGNOFF PASS, A0, A1 and B0 files equal to their
+       releases; own checks pass but for the clock trees' skew targets (C0 top 46.9 ps); flat
+       timing passes for every stepping; hand-off passes at all four steppings
+     - +2.5 top, +54.2 bank, +12.6 coalescer (C0, sign-off)
+     - 0
+     - +7.6 top, +13.6 bank, +8.2 coalescer (C0, sign-off)
+     - 24
+     - 0
+     - 9,224.4 (65,164 cells, C0 top)
+     - `c0_area.rst`_
 
 .. _synthesis_sizing.rst: synthesis_sizing.rst
 .. _placement_trial.rst: placement_trial.rst

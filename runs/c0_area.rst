@@ -3,11 +3,8 @@ C0 area, power and the shared port
 
 C0 replaces each bank's four ``fakeram7_64x256`` with one ``fakeram7_256x256`` and shrinks the
 partitions and the box with them (specification, Derivative C0). B0's figures are release
-1.3's records. C0's come from the whole sign-off of each level in the run of commit bc4f908
-with an empty build folder, unless a row says otherwise. After that run C0's coalescer was
-laid out again with its ``scan_en`` nets repaired, and its top with a clock leaf balance
-(``runs/c0_clock_skew.rst``); their outlines are unchanged, and their power was not measured
-again.
+1.3's records. C0's come from the whole sign-off of each level in the release run of commit
+3489b04 with an empty build folder, unless a row says otherwise.
 
 Area
 ----
@@ -46,10 +43,10 @@ Area
    * - C0 ``tex_coalescer``
      - 7,874 (44.66 x 176.31 um)
      - 7,401
-     - 3,885
+     - 3,894
      - none
      - 21,153
-     - 27,899
+     - 27,957
    * - B0 ``tex_cache``
      - 195,364 (S = 442 um)
      - 195,355
@@ -60,10 +57,10 @@ Area
    * - C0 ``tex_cache``
      - 152,881 (S = 391 um)
      - 152,850
-     - 9,211 of its own
+     - 9,224 of its own
      - in the banks
      - 43,937
-     - 65,206
+     - 65,164
 
 The box falls by 21.7%, and the block's cells (four banks, the coalescer and the top) from
 112,658 to 110,642 logic cells. The bank outline follows from 54% utilization over 316 rows, which
@@ -111,7 +108,13 @@ report and the picture.
 - After it: the coalescer repairs its ``scan_en`` nets on the global routes (slack
   +12.6 ps, hold +8.2 ps, electrical clean at sign-off), and the top, laid out on it with the
   clock leaf balance, gives setup +4.7 ps and hold +8.4 ps at sign-off with a register skew
-  of 31.8 ps.
+  of 31.8 ps. A whole sign-off of that top (commit 1ce2293) failed routing and lvs on 3
+  shorts that the router had left at the east mouth of the channel between ``u_bank2`` and
+  ``u_bank1``, where repaired nets climbed on M7 into the mouth closed on M2 to M6.
+- Release run of 3489b04: the mouth closed on M7 as well, and the last stage's router
+  retries behind a setting (``runs/c0_clock_skew.rst``). All three levels sign off: bank
+  setup +54.2 ps and hold +13.6 ps, coalescer +12.6 and +8.2 ps, top +2.5 and +7.6 ps; the
+  box 152,881 um2 and 168.26 mW. The top's register skew is 46.9 ps (``signoff/pending``).
 
 Power
 -----
@@ -135,19 +138,19 @@ sign-off's power check. The counted SRAM term is 6.6 mW for each 64x256 and 26.4
      - 6.21 mW
    * - ``tex_coalescer``
      - 8.04 mW
-     - 7.98 mW
+     - 7.99 mW
      - 8.04 mW
-     - 7.98 mW
+     - 7.99 mW
    * - top's own cells
      - 30.88 mW
-     - 28.98 mW
+     - 29.80 mW
      - 30.88 mW
-     - 28.98 mW
+     - 29.80 mW
    * - block
      - 175.26 mW
-     - 167.41 mW (goal at most 175.3 mW)
+     - 168.26 mW (goal at most 175.3 mW)
      - 69.66 mW
-     - 61.81 mW
+     - 62.66 mW
 
 Without the count, a bank's SRAM costs what its view charges, 1.345 pJ an edge and its
 leakage. C0's bank clocks its one SRAM in every cycle that reads or fills, as often as

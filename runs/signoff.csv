@@ -42,6 +42,20 @@ tex_bank_b0,setup_slack_ns,0.02189
 tex_bank_b0,synth_cells,11892
 tex_bank_b0,timed_endpoints,19786
 tex_bank_b0,wire_length_um,191805
+tex_bank_c0,bench_hit_latency_cycles,11
+tex_bank_c0,bench_peak_quads_per_kcycle,1000
+tex_bank_c0,cell_area_um2,2826.29
+tex_bank_c0,core_area_um2,6869.45
+tex_bank_c0,die_area_um2,10406.8
+tex_bank_c0,excepted_endpoints,0
+tex_bank_c0,exceptions,1
+tex_bank_c0,hold_slack_ns,0.013644
+tex_bank_c0,period_ns,0.909
+tex_bank_c0,power_mw,32.615
+tex_bank_c0,setup_slack_ns,0.054222
+tex_bank_c0,synth_cells,11388
+tex_bank_c0,timed_endpoints,18180
+tex_bank_c0,wire_length_um,118096
 tex_cache,bench_hit_latency_cycles,11
 tex_cache,bench_peak_quads_per_kcycle,1000
 tex_cache,cell_area_um2,9517.14
@@ -87,6 +101,21 @@ tex_cache_b0,setup_slack_ns,0.01274
 tex_cache_b0,synth_cells,43937
 tex_cache_b0,timed_endpoints,38874
 tex_cache_b0,wire_length_um,1.02886e+06
+tex_cache_c0,bench_hit_latency_cycles,11
+tex_cache_c0,bench_peak_quads_per_kcycle,1000
+tex_cache_c0,cell_area_um2,9224.37
+tex_cache_c0,core_area_um2,152850
+tex_cache_c0,die_area_um2,152881
+tex_cache_c0,excepted_endpoints,351
+tex_cache_c0,exceptions,11
+tex_cache_c0,hold_slack_ns,0.007558
+tex_cache_c0,max_delays_ns,10.909
+tex_cache_c0,period_ns,0.909
+tex_cache_c0,power_mw,168.256
+tex_cache_c0,setup_slack_ns,0.002538
+tex_cache_c0,synth_cells,43937
+tex_cache_c0,timed_endpoints,38882
+tex_cache_c0,wire_length_um,918360
 tex_coalescer,bench_hit_latency_cycles,11
 tex_coalescer,bench_peak_quads_per_kcycle,1000
 tex_coalescer,cell_area_um2,3749.45
@@ -129,3 +158,17 @@ tex_coalescer_b0,setup_slack_ns,0.007839
 tex_coalescer_b0,synth_cells,21153
 tex_coalescer_b0,timed_endpoints,14630
 tex_coalescer_b0,wire_length_um,237669
+tex_coalescer_c0,bench_hit_latency_cycles,11
+tex_coalescer_c0,bench_peak_quads_per_kcycle,1000
+tex_coalescer_c0,cell_area_um2,3894.45
+tex_coalescer_c0,core_area_um2,7401.03
+tex_coalescer_c0,die_area_um2,7873.65
+tex_coalescer_c0,excepted_endpoints,0
+tex_coalescer_c0,exceptions,1
+tex_coalescer_c0,hold_slack_ns,0.008235
+tex_coalescer_c0,period_ns,0.909
+tex_coalescer_c0,power_mw,7.9945
+tex_coalescer_c0,setup_slack_ns,0.012572
+tex_coalescer_c0,synth_cells,21153
+tex_coalescer_c0,timed_endpoints,14630
+tex_coalescer_c0,wire_length_um,214467
