@@ -12,10 +12,11 @@ Clocks
 ------
 
 ``core_clk`` runs at 1.0 GHz in A0 and A1 and at 1.1 GHz (909 ps) in the B0 speed grade, and
-``ring_clk`` at 100 MHz, asynchronous to each other. Both
-must run while either reset is asserted. In the scan shift mode both run at 100 MHz. The
-clock pins are on the south edge, ``core_clk`` at x = 59.9 um and ``ring_clk`` at
-x = 397.5 um (pin left edges, from the abstract of the release run of commit da48e4c).
+``ring_clk`` at 100 MHz, asynchronous to each other. Both must run while either reset is
+asserted. Otherwise ``ring_clk`` may stop while the node holds no packet. In the scan shift
+mode both run at 100 MHz. The clock pins are on the south edge, ``core_clk`` at x = 59.9 um
+and ``ring_clk`` at x = 397.5 um (pin left edges, from the abstract of the release run of
+commit da48e4c).
 
 Each timing view gives the clock insertion delay from the clock pin to the level's own
 registers, as its earliest and latest clock tree path. The chip's tree must balance its

@@ -58,19 +58,20 @@ Request port
 
 A quad is taken in every cycle in which ``req_valid`` and ``req_ready`` are both 1. The
 block places no condition on ``req_valid`` or the data in other cycles. ``req_ready`` is 0
-while the skid register holds a quad, while 16 quads are in flight (taken and group not yet
-delivered), during an invalidation and from the moment ``core_rst_n`` falls. For quads whose
-unique sectors all hit and fall one per bank, ``req_ready`` stays 1 and one quad is taken
-every cycle. Each taken quad is given the next 4-bit quad tag, starting at 0 after reset.
+while the skid register holds a quad, while 16 quads are in flight (from the cycle in which
+it is taken to the cycle after the one in which its group is delivered), during an
+invalidation and from the moment ``core_rst_n`` falls. For quads whose unique sectors all
+hit and fall one per bank, ``req_ready`` stays 1 and one quad is taken every cycle. Each
+taken quad is given the next 4-bit quad tag, starting at 0 after reset.
 
 Texel port
 ~~~~~~~~~~
 
 ``texel_valid`` is 1 for exactly one cycle per taken quad, with the quad's group on
-``texel_data`` in that cycle. Groups leave in the order their quads were taken. Texel *s*
-is word ``req_word[s]`` (bits [32w+31:32w] of the sector) of the data that L2 returned for
-``req_sector[s]``. The port has no backpressure. The latency of a conflict-free hit quad is
-given in *Seine-TEX specification*, Latency budget.
+``texel_data`` in that cycle. Groups leave in the order their quads were taken. Texel *s* is
+word ``req_word[s]`` (bits [32w+31:32w] of the sector) of the fill of ``req_sector[s]`` that
+its request's lookup found or allocated. The port has no backpressure. The latency of a
+conflict-free hit quad is given in *Seine-TEX specification*, Latency budget.
 
 L2 request port
 ~~~~~~~~~~~~~~~
@@ -115,9 +116,9 @@ previous one has come back. A node serves a packet when ``ring_in_valid`` is 1 a
   ``ring_out_*`` follows ``ring_in_*`` one ring cycle later while the node serves nothing.
 * A packet for this node is taken at the ring edge at which it is present. The node drives
   ``ring_out_valid`` to 0 while it holds the packet and then forwards it for one ring cycle
-  with ``ack`` 1 and ``write`` and ``addr`` unchanged. ``data`` is the register's value for a
-  read and the written value for a write, or 0 when the defined value applies (see Ring
-  access during a core reset). The incoming ``ack`` is ignored.
+  with ``ack`` 1 and ``write`` and ``addr`` unchanged. ``data`` is the register's value for
+  a read and the write data as received, all 32 bits, for a write, or 0 when the defined
+  value applies (see Ring access during a core reset). The incoming ``ack`` is ignored.
 * A packet taken at ring edge *a* is forwarded in the ring cycle after edge *f*. A normal
   access has f = a + 6 or a + 7, and every packet for this node has f - a of at most 7.
 * A packet for this node that arrives while the node holds another is forwarded unchanged.
@@ -234,10 +235,10 @@ STATUS      3     REPLAY_FULL         A0 reads 0. A1 sets it in every cycle in w
 A sticky bit that is set and cleared in the same cycle stays set. A write of 1 to
 CONTROL.INVALIDATE while an invalidation runs has no further effect.
 
-A read of QUADS, HITS or MISSES counts every group delivered before the ring edge at which
-the node took the packet, and every lookup of those groups' quads. Events after that edge
-may or may not be counted. Each request counts once, as a hit or a miss, at its lookup.
-HITS includes lookups of a sector whose fill is still outstanding.
+A read of QUADS, HITS or MISSES counts every group delivered and every lookup made before
+the ring edge at which the node took the packet. Events after that edge may or may not be
+counted. Each request counts once, as a hit or a miss, at its lookup. HITS includes lookups
+of a sector whose fill is still outstanding.
 
 Requests that meet
 ------------------
@@ -324,8 +325,9 @@ Register ring:
 * Otherwise the data is either the register's value or 0, and never a mixture.
 
 A packet that arrives while the view shows the reset is answered at once (f = a), and a
-packet whose wait for the core is cut by a reset is forwarded in the ring cycle after the view
-shows it.
+packet whose wait for the core is cut by a reset is forwarded in the ring cycle after the
+view shows it. A reset that the view first shows during the hold does not shorten it, and
+the packet leaves with data 0.
 
 Ring reset during an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +424,7 @@ every latency below holds whichever way it resolves.
      - none before a request has been sent after the release
      - ``core_clk``
    * - ``req_valid`` and ``req_ready``
-     - ``req_ready`` rises by itself, at the earliest in the cycle that begins at R5
+     - ``req_ready`` rises by itself in the cycle that begins at R5 or R6
      - ``core_clk``
    * - ``ring_in_*``
      - the ring cycle that begins at R3

@@ -98,10 +98,11 @@ at the planned 16. A quad of one sector per bank issues in one cycle, and each f
 bank costs that bank one cycle.
 
 The request port uses a one-quad skid register, and ``req_ready`` is a register that means
-the skid register will be empty. It also falls while 16 quads are in flight (taken and
-group not yet left) and while the top blocks requests for an invalidation. Each taken quad
-gets the next 4-bit quad tag and sends its word indices to the top's quad record FIFO,
-one cycle after the transfer.
+the skid register will be empty. It also falls while 16 quads are in flight (from the cycle
+in which it is taken to the cycle after the one in which its group is delivered, as
+*Seine-TEX interface*, Request port, says) and while the top blocks requests for an
+invalidation. Each taken quad gets the next 4-bit quad tag and sends its word indices to the
+top's quad record FIFO, one cycle after the transfer.
 
 Bank
 ----
