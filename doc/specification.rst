@@ -162,8 +162,11 @@ The fill table has 8 entries. Each entry is free, waiting to be sent, or sent, a
 the set, way, sector and tag of its miss. The bank sends its oldest waiting entry toward the
 L2 arbiter when it holds one of its two L2 credits. A fill is registered at the bank input
 and written to its way's SRAM in the next cycle, when the sector's valid bit is set, its
-pending bit cleared and the entry freed. A fill for an entry that is not sent is dropped and
-reported.
+pending bit cleared and the entry freed. An entry counts as sent from the cycle in which the
+bank passes it toward the L2 arbiter. A fill for an entry that is not sent is dropped and
+reported. A sent entry may still wait in the top before it leaves on the L2 port, which the
+bank cannot see, so the top passes a bank only the fills of ids outstanding at the port
+(Top).
 
 Top
 ---
@@ -190,9 +193,12 @@ The request credits from the banks take one top register on their way back.
 
 The L2 arbiter holds a 2-entry buffer per bank and returns an L2 credit to a bank when one
 of its entries leaves. It picks among banks with a buffered request in round-robin order and
-sends only while its 5-bit credit counter is above zero. The fill register takes the L2 fill
-port once and drives the data and entry to every bank, with the valid only to the bank in
-``l2_fill_id[4:3]``. The fill for ``u_bank3`` passes one more relay register, and fill
+sends only while its 5-bit credit counter is above zero. It marks an id outstanding when its
+request leaves on the port and clears the mark at that id's fill. The fill register takes
+the L2 fill port once and drives the data and entry to every bank, with the valid only to
+the bank in ``l2_fill_id[4:3]`` and only for an outstanding id. A fill for any other id is
+dropped there and sets STATUS.FILL_UNEXPECTED, since its request may still wait in the
+buffer, or for ``u_bank3`` in its relay, with its entry already sent in the bank. The fill for ``u_bank3`` passes one more relay register, and fill
 latency need not be equal between banks.
 
 Invalidation

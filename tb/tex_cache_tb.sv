@@ -2005,6 +2005,53 @@ module tex_cache_tb;
     read_value(QUADS, value);
     if (value != groups_since_reset) fail($sformatf("QUADS reads %0d, %0d groups left", value, groups_since_reset));
     check_counters();
+
+    fill_for_waiting_request();
+  endtask
+
+  // fills for ids whose requests still wait inside the block
+  // One credit keeps a bank's later misses off the L2 port behind its first, some in the
+  // top's L2 buffer and some in the bank. A fill for any id of that bank but the one on
+  // the port is dropped and reported, and each request then takes its own fill.
+  task automatic fill_for_waiting_request();
+    sector_t list[$];
+    int bank;
+    int waited;
+    int depth;
+    depth = l2_depth;
+    wait_quiet();
+    l2_depth = 1;
+    l2_delay_min = 120;
+    l2_delay_max = 120;
+    #(0.3 * core_period);
+    core_reset_pulse();
+    wait_cycles(20);
+    bank = random_range(0, 3);
+    for (int index = 0; index < 4; index++)
+      list.push_back(sector_of(random_range(300, 4000), 4 * index + random_range(0, 3), bank, random_range(0, 3)));
+    send(list);
+    waited = 0;
+    while (l2_requests_since_reset == 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (l2_requests_since_reset == 0) fail("no L2 request for a quad of four misses");
+    wait_cycles(12);
+    /* verilator unroll_disable */
+    for (int entry = 0; entry < 8; entry++) begin
+      if (!out_valid[8 * bank + entry]) begin
+        inject_id = 5'(8 * bank + entry);
+        inject_pending = 1;
+        wait (!inject_pending);
+        wait_cycles(1);
+      end
+    end
+    wait_cycles(20);
+    status_check(32'h1);
+    write_status(32'h1);
+    wait_quiet();
+    check_counters();
+    l2_depth = depth;
   endtask
 
   // first accesses after a core reset

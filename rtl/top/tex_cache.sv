@@ -73,6 +73,7 @@ module tex_cache (
   logic [3:0]    bank_hit;
   logic [3:0]    bank_miss;
   logic [3:0]    bank_fill_unexpected;
+  logic          l2_fill_unexpected;
 
   logic [3:0]    resp_valid;
   logic [1023:0] resp_data;
@@ -561,6 +562,7 @@ module tex_cache (
     .fill_valid     (fill_valid),
     .fill_entry     (fill_entry),
     .fill_data      (fill_data),
+    .fill_unexpected(l2_fill_unexpected),
     .credit_overflow(credit_overflow),
     .idle           (l2_idle)
   );
@@ -580,6 +582,7 @@ module tex_cache (
     .bank_hit            (bank_hit),
     .bank_miss           (bank_miss),
     .bank_fill_unexpected(bank_fill_unexpected),
+    .l2_fill_unexpected  (l2_fill_unexpected),
     .credit_overflow     (credit_overflow),
     .replay_full         (status_replay_full),
     .coalescer_idle      (coalescer_idle),

@@ -17,6 +17,7 @@ module tex_registers (
   input  logic [3:0]  bank_hit,
   input  logic [3:0]  bank_miss,
   input  logic [3:0]  bank_fill_unexpected,
+  input  logic        l2_fill_unexpected,
   input  logic        credit_overflow,
   input  logic        replay_full,
 
@@ -134,7 +135,8 @@ module tex_registers (
       quads_q <= quads_q + 32'(quad_retire);
       hits_q <= hits_q + 32'(hit_count);
       misses_q <= misses_q + 32'(miss_count);
-      fill_unexpected_q <= (fill_unexpected_q && !(write_status && ring_req_data[0])) || unexpected_q != 4'd0;
+      fill_unexpected_q <= (fill_unexpected_q && !(write_status && ring_req_data[0])) || unexpected_q != 4'd0
+                           || l2_fill_unexpected;
       credit_overflow_q <= (credit_overflow_q && !(write_status && ring_req_data[1])) || credit_overflow;
       status_clear <= write_status && ring_req_data[3];
     end

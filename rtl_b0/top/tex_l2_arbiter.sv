@@ -20,6 +20,7 @@ module tex_l2_arbiter (
   output logic [2:0]   fill_entry,
   output logic [255:0] fill_data,
 
+  output logic         fill_unexpected,
   output logic         credit_overflow,
   output logic         idle
 );
@@ -120,14 +121,40 @@ module tex_l2_arbiter (
     end
   end
 
+  // ids outstanding at the port
+  // A request is outstanding from the cycle in which it leaves on the port until its fill. A
+  // bank counts an entry as sent once it has passed it to this buffer, where it may still wait
+  // for a credit (and in the relay of u_bank3 before that), so only the port knows which ids L2
+  // may answer. A fill for an id that is not outstanding is dropped here and reported.
+  logic [31:0] outstanding_q;
+  logic [4:0]  send_id;
+  logic        fill_expected;
+
+  assign send_id = {grant_bank, head[grant_bank][2:0]};
+  assign fill_expected = outstanding_q[l2_fill_id];
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (!rst_n) begin
+        outstanding_q[i] <= 1'b0;
+      end else if (send && send_id == 5'(i)) begin
+        outstanding_q[i] <= 1'b1;
+      end else if (l2_fill_valid && l2_fill_id == 5'(i)) begin
+        outstanding_q[i] <= 1'b0;
+      end
+    end
+  end
+
   // fill register and fan-out
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       fill_valid <= '0;
+      fill_unexpected <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        fill_valid[b] <= l2_fill_valid && l2_fill_id[4:3] == 2'(b);
+        fill_valid[b] <= l2_fill_valid && fill_expected && l2_fill_id[4:3] == 2'(b);
       end
+      fill_unexpected <= l2_fill_valid && !fill_expected;
     end
   end
 
