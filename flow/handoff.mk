@@ -16,6 +16,12 @@ HANDOFF_SOURCE_c0 ?= $(BUILD)/c0/%/final
 handoff_step_b0 := _b0
 handoff_step_c0 := _c0
 handoff_sdc = $(subst /$(2).,/$(2)$(handoff_step_$(1)).,$(SDC_$(2)))
+# each level's sign-off configuration of each stepping
+handoff_config_a0 = signoff/$(1).toml
+handoff_config_a1 = signoff/$(1)_a1.toml
+handoff_config_b0 = signoff/$(1)_b0.toml
+handoff_config_c0 = signoff/$(1)_c0.toml
+handoff_config = $(call handoff_config_$(1),$(2))
 
 .PHONY: handoff handoff-check-bad
 
@@ -33,7 +39,8 @@ define handoff_level
 $(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256: FORCE
 	@for file in $(call handoff_inputs,$(1),$(2)); do \
 		test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
-	@$$(call stamp,$$@,$(call handoff_inputs,$(1),$(2)) flow/common.tcl flow/settings/$(2)$(handoff_step_$(1)).tcl $(wildcard constraints/$(2)*.sdc))
+	@$$(call stamp,$$@,$(call handoff_inputs,$(1),$(2)) flow/common.tcl flow/settings/$(2)$(handoff_step_$(1)).tcl $(wildcard constraints/$(2)*.sdc) \
+		$(call handoff_config,$(1),$(2)))
 
 $(foreach view,gds v spef,$(HANDOFF_DIR)/$(1)/$(2)/$(2).$(view)): $(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256
 	@mkdir -p $$(dir $$@)
@@ -63,12 +70,12 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)/$(2).$(mode).sdc): $(HA
 
 $(HANDOFF_DIR)/$(1)/$(2)/manifest.txt: $(call handoff_views,$(1),$(2)) flow/handoff_manifest.py
 	python3 flow/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1)/$(2) --stepping $(1) --level $(2) \
-		--source $(call handoff_source,$(1),$(2)) > $$@.new && mv $$@.new $$@
+		--source $(call handoff_source,$(1),$(2)) --work $(HANDOFF_WORK)/$(1)/$(2) > $$@.new && mv $$@.new $$@
 
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(2)/manifest.txt flow/handoff_check.py
 	python3 flow/handoff_check.py --folder $(HANDOFF_DIR)/$(1)/$(2) --level $(2) \
-		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --config $(call handoff_config,$(1),$(2))
 endef
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(stepping),$(level)))))
 
@@ -83,12 +90,13 @@ $(HANDOFF_DIR)/%: LAYOUT_THREADS = $(HANDOFF_THREADS)
 
 handoff: handoff-a0 handoff-check-bad handoff-a1 handoff-b0 handoff-c0
 
-# the check must reject a level that lacks a view, a timing view that lacks a pin, and a
-# fast view that is the slow one
+# the check must reject a level that lacks a view, a timing view that lacks a pin, a fast view
+# that is the slow one, and views written from constraints other than the configuration's (A0's
+# bank views judged against A1's configuration)
 handoff_bad = $(HANDOFF_WORK)/bad
 handoff_good = $(HANDOFF_DIR)/a0/tex_bank
 expect_handoff_failure = python3 flow/handoff_check.py --folder $(handoff_bad)/$(1) --level tex_bank \
-		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) > $(handoff_bad)/$(1).log 2>&1 \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --config $(or $(3),signoff/tex_bank.toml) > $(handoff_bad)/$(1).log 2>&1 \
 		&& { cat $(handoff_bad)/$(1).log; echo "handoff-check-bad: $(1) passed"; exit 1; }; \
 	grep -q "^FAIL $(2):" $(handoff_bad)/$(1).log \
 		|| { cat $(handoff_bad)/$(1).log; echo "handoff-check-bad: $(1) did not fail on $(2)"; exit 1; }
@@ -103,4 +111,6 @@ handoff-check-bad: handoff-a0-tex_bank
 	@cp -r $(handoff_good) $(handoff_bad)/same_corner
 	@cp $(handoff_bad)/same_corner/tex_bank_slow.lib $(handoff_bad)/same_corner/tex_bank_fast.lib
 	@$(call expect_handoff_failure,same_corner,corners)
+	@cp -r $(handoff_good) $(handoff_bad)/other_constraints
+	@$(call expect_handoff_failure,other_constraints,constraints,signoff/tex_bank_a1.toml)
 	@echo "handoff-check-bad: rejected as expected"

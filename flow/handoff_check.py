@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from handoff_constraints import mode_constraints
+
 GDS_HEADER = b"\x00\x06\x00\x02"
 COMMIT = re.compile(r"^[0-9a-f]{40}(-dirty)?$")
 
@@ -123,6 +125,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--corners", nargs="+", required=True, help="slowest first")
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration of this stepping")
     args = parser.parse_args()
     folder = Path(args.folder)
     level = args.level
@@ -247,6 +250,32 @@ def main():
                f"{len(listed)} files listed; unlisted {unlisted}, gone {vanished}, size or SHA-256 differs {changed}")
     else:
         report("manifest", False, "no manifest to read")
+
+    # every constraint and timing view is written from the constraints that the level's sign-off
+    # configuration names for its mode; the timing views serve both modes and come from func
+    written = {}
+    if present(manifest):
+        for line in manifest.read_text().splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "constraints":
+                written[words[1]] = words[2]
+    try:
+        wanted = {mode: mode_constraints(args.config, mode) for mode in args.modes}
+    except (OSError, ValueError) as error:
+        report("constraints", False, str(error))
+        wanted = None
+    if wanted is not None:
+        if "func" not in wanted:
+            report("constraints", False, "no func mode to write the timing views from")
+        views = {path.name: mode for mode, path in constraints.items()}
+        views.update({path.name: "func" for path in libraries.values()})
+        for view, mode in sorted(views.items()):
+            if mode not in wanted:
+                continue
+            source = written.get(view)
+            report("constraints", source == wanted[mode],
+                   f"{view} written from {source or 'no recorded constraints'}, {args.config} signs off {mode} "
+                   f"with {wanted[mode]}")
 
     print(f"{'FAIL' if failures else 'PASS'}: {failures} failed, hand-off of {level} in {folder}")
     return 1 if failures else 0

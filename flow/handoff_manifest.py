@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--stepping", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--source", required=True)
+    parser.add_argument("--work", required=True, help="the views' work folder, with the constraints each was written from")
     args = parser.parse_args()
     folder = Path(args.folder)
 
@@ -34,6 +35,11 @@ def main():
     print(f"stepping {args.stepping}")
     print(f"commit {commit()}")
     print(f"layout {args.source}")
+    # one line for each view written from constraints: the view and the constraints file
+    for record in sorted(Path(args.work).glob("constraints_*.txt")):
+        view = record.name[len("constraints_"):-len(".txt")]
+        if (folder / view).is_file():
+            print(f"constraints {view} {record.read_text().strip()}")
     print("file size sha256")
     for path in sorted(folder.iterdir()):
         if path.is_file() and path.name != "manifest.txt" and not path.name.endswith(".new"):

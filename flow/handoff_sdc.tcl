@@ -13,3 +13,8 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_constraints
 write_sdc $::env(VIEW_DIR)/$level.$::env(MODE).sdc
+
+# the constraints this view was written from, for the manifest
+set record [open $stage_dir/constraints_$level.$::env(MODE).sdc.txt w]
+puts $record $::env(SDC)
+close $record

@@ -24,6 +24,10 @@ foreach sdc [glob [file dirname $::env(SDC)]/$level*.sdc] {
   close $source
   close $target
 }
+# the constraints this view is written from, for the manifest
+set record [open $stage_dir/constraints_${level}_$corner.lib.txt w]
+puts $record $::env(SDC)
+close $record
 set ::env(SDC) $copy_dir/[file tail $::env(SDC)]
 
 # the top reads its partitions through their views of this corner and stepping
