@@ -146,17 +146,26 @@ module tex_l2_arbiter (
   end
 
   // fill register and fan-out
+  // The outstanding check has a register of its own beside the fill register and gates the
+  // valid on its way out, so the fill register's input logic stays as it was.
+  logic [3:0] fill_bank_q;
+  logic       fill_expected_q;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      fill_valid <= '0;
+      fill_bank_q <= '0;
+      fill_expected_q <= 1'b0;
       fill_unexpected <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        fill_valid[b] <= l2_fill_valid && fill_expected && l2_fill_id[4:3] == 2'(b);
+        fill_bank_q[b] <= l2_fill_valid && l2_fill_id[4:3] == 2'(b);
       end
+      fill_expected_q <= fill_expected;
       fill_unexpected <= l2_fill_valid && !fill_expected;
     end
   end
+
+  assign fill_valid = fill_bank_q & {4{fill_expected_q}};
 
   tex_clock_gate u_fill_gate (
     .clk        (core_clk),
