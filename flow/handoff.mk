@@ -15,8 +15,9 @@ HANDOFF_SOURCE_c0 ?= $(BUILD)/c0/%/final
 # B0 and C0 have constraints and settings of their own, named with this suffix (STEP in flow/flow.mk)
 handoff_step_b0 := _b0
 handoff_step_c0 := _c0
-handoff_sdc = $(subst /$(2).,/$(2)$(handoff_step_$(1)).,$(SDC_$(2)))
-# each level's sign-off configuration of each stepping
+# Each view is written from the constraints that the level's sign-off configuration of the
+# stepping names for the mode (func for the timing views, which serve both modes): A1 has its
+# own bank constraints and keeps A0's elsewhere.
 handoff_config_a0 = signoff/$(1).toml
 handoff_config_a1 = signoff/$(1)_a1.toml
 handoff_config_b0 = signoff/$(1)_b0.toml
@@ -40,7 +41,7 @@ $(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256: FORCE
 	@for file in $(call handoff_inputs,$(1),$(2)); do \
 		test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
 	@$$(call stamp,$$@,$(call handoff_inputs,$(1),$(2)) flow/common.tcl flow/settings/$(2)$(handoff_step_$(1)).tcl $(wildcard constraints/$(2)*.sdc) \
-		$(call handoff_config,$(1),$(2)))
+		$(call handoff_config,$(1),$(2)) flow/handoff.mk flow/handoff_constraints.py)
 
 $(foreach view,gds v spef,$(HANDOFF_DIR)/$(1)/$(2)/$(2).$(view)): $(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256
 	@mkdir -p $$(dir $$@)
@@ -53,18 +54,21 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256 flow/
 
 # one session a corner, so that each view holds only its own corner's delays
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(corner).lib): $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.lib: \
-		$(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256 flow/handoff_views.tcl $(foreach stem,$(call handoff_partitions,$(1),$(2)),$(stem)_%.lib)
+		$(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256 flow/handoff_views.tcl flow/handoff_constraints.py \
+		$(foreach stem,$(call handoff_partitions,$(1),$(2)),$(stem)_%.lib)
 	@mkdir -p $$(dir $$@)
-	$(call handoff_environment,$(1),$(2)) CORNERS=$$* SDC=$(call handoff_sdc,$(1),$(2)) \
+	sdc=$$$$(python3 flow/handoff_constraints.py $(call handoff_config,$(1),$(2)) func) || exit 1; \
+	$(call handoff_environment,$(1),$(2)) CORNERS=$$* SDC=$$$$sdc \
 		$$(LAYOUT_TOOL) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/$(2)/liberty_$$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/$(1)/$(2)/liberty_$$*.log; exit 1; }
 
 # each mode at the sign-off corners, with its port budgets resolved on the extracted tree
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)/$(2).$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: \
-		$(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256 flow/handoff_sdc.tcl \
+		$(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256 flow/handoff_sdc.tcl flow/handoff_constraints.py \
 		$(foreach stem,$(call handoff_partitions,$(1),$(2)),$(foreach corner,$(CORNERS),$(stem)_$(corner).lib))
 	@mkdir -p $$(dir $$@)
-	$(call handoff_environment,$(1),$(2)) CORNERS="$(CORNERS)" MODE=$$* SDC=constraints/$(2)$(handoff_step_$(1)).$$*.sdc \
+	sdc=$$$$(python3 flow/handoff_constraints.py $(call handoff_config,$(1),$(2)) $$*) || exit 1; \
+	$(call handoff_environment,$(1),$(2)) CORNERS="$(CORNERS)" MODE=$$* SDC=$$$$sdc \
 		$$(LAYOUT_TOOL) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$*.log; exit 1; }
 
