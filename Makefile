@@ -50,19 +50,20 @@ images: layout
 # the project's own checks and flat timing on the final views of every stepping; every level
 # runs, and the target fails at the end if any did
 SIGNOFF_CORES ?= 8
-# SIGNOFF_RECORD=1 writes C0's figures to runs/signoff.csv, for a release run; A0 and A1 stand as
-# released in 1.1 and B0 as released in 1.3, and sign-off compares their figures with the rows
-# recorded then
+# SIGNOFF_RECORD=1 writes the tops' figures to runs/signoff.csv, for a release run: every
+# stepping's top was laid out again when its L2 arbiter began to drop fills for ids not
+# outstanding at the port, while the partitions stand as released (A0 and A1 in 1.1, B0 in 1.3,
+# C0 in 1.4) and sign-off compares their figures with the rows recorded then
 SIGNOFF_RECORD ?=
 SIGNOFF_A := tex_bank tex_coalescer tex_cache tex_bank_a1 tex_coalescer_a1 tex_cache_a1
 SIGNOFF_B0 := tex_bank_b0 tex_coalescer_b0 tex_cache_b0
 SIGNOFF_C0 := tex_bank_c0 tex_coalescer_c0 tex_cache_c0
+SIGNOFF_RECORDED := tex_cache tex_cache_a1 tex_cache_b0 tex_cache_c0
 signoff: layout a1 b0-layout c0-layout
 	@failed=""; \
-	for level in $(SIGNOFF_A) $(SIGNOFF_B0); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; done; \
-	for level in $(SIGNOFF_C0); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; done; \
+	for level in $(SIGNOFF_A) $(SIGNOFF_B0) $(SIGNOFF_C0); do \
+		record=""; case " $(if $(SIGNOFF_RECORD),$(SIGNOFF_RECORDED)) " in *" $$level "*) record=--record;; esac; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$record --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; done; \
 	$(MAKE) check-own OWN_STAGE=final || failed="$$failed own-checks"; \
 	$(MAKE) check-own OWN_STAGE=final OWN_STEP=_a1 || failed="$$failed own-checks-a1"; \
 	$(MAKE) b0-check-own OWN_STAGE=final || failed="$$failed own-checks-b0"; \

@@ -49,25 +49,30 @@ check-spares-bad: scripts/check_spares.py
 	$(call expect_spare_failures,spares_used,--def tests/cases/spares_used/tex_coalescer.def --left)
 	@echo "check-spares-bad: every bad case rejected as expected"
 
-# A0 and A1 files of a rebuild against release 1.1's content hashes, B0's against release 1.3's
+# A0 and A1 partition files of a rebuild against release 1.1's content hashes, B0's against
+# release 1.3's; every top was laid out again for the L2 arbiter's fill check, so the tops are
+# left out of these lists
 RELEASE_HASHES ?= runs/release_1_1.sha256
 RELEASE_HASHES_B0 ?= runs/release_1_3_b0.sha256
+RELEASE_PARTITIONS := tex_bank tex_coalescer
 .PHONY: check-release-hashes check-release-hashes-bad
 check-release-hashes: scripts/release_hashes.py $(RELEASE_HASHES) $(RELEASE_HASHES_B0)
 	@status=0; \
-	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) || status=1; \
-	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES_B0) --steppings b0 || status=1; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) --levels $(RELEASE_PARTITIONS) || status=1; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES_B0) --steppings b0 \
+		--levels $(RELEASE_PARTITIONS) || status=1; \
 	exit $$status
 
-# the synthesized A0, A1 and B0 netlists alone, which a change to a shared script or to
-# synthesis would move at once
+# the synthesized A0, A1 and B0 partition netlists alone, which a change to a shared script or
+# to synthesis would move at once
 .PHONY: check-release-netlists
 check-release-netlists: scripts/release_hashes.py $(RELEASE_HASHES) $(RELEASE_HASHES_B0) synth synth-a1-tex_bank \
 		synth-a1-tex_coalescer b0-synth
 	@status=0; \
-	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) --kinds synth || status=1; \
+	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES) --kinds synth \
+		--levels $(RELEASE_PARTITIONS) || status=1; \
 	python3 scripts/release_hashes.py check --build $(BUILD) --against $(RELEASE_HASHES_B0) --steppings b0 --kinds synth \
-		|| status=1; \
+		--levels $(RELEASE_PARTITIONS) || status=1; \
 	exit $$status
 
 # The check must pass equal files and a GDS whose time stamps alone differ, and reject a
