@@ -39,3 +39,11 @@ top = "tex_bank_tb"
 files = ["tb/partition/tex_bank_tb.sv"]
 inc = ["rtl/common"]
 plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2"]
+
+# the bank's own fill check, which the top's benches no longer reach
+[[extra_bench]]
+top = "tex_bank_fill_tb"
+files = ["tb/fill/tex_bank_fill_tb.sv"]
+inc = ["rtl/common"]
+plusargs = ["+test=free_entry +seed=1", "+test=unsent_entry +seed=2", "+test=duplicate_fill +seed=3",
+  "+test=sent_entry +seed=4"]

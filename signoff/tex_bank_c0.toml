@@ -41,3 +41,11 @@ top = "tex_bank_tb"
 files = ["tb/partition/tex_bank_tb.sv"]
 inc = ["rtl_c0/common"]
 plusargs = ["+stepping=A1 +test=traffic +seed=1", "+stepping=A1 +test=traffic +seed=2"]
+
+# the bank's own fill check, which the top's benches no longer reach
+[[extra_bench]]
+top = "tex_bank_fill_tb"
+files = ["tb/fill/tex_bank_fill_tb.sv"]
+inc = ["rtl_c0/common"]
+plusargs = ["+stepping=A1 +test=free_entry +seed=1", "+stepping=A1 +test=unsent_entry +seed=2", "+stepping=A1 +test=duplicate_fill +seed=3",
+  "+stepping=A1 +test=sent_entry +seed=4"]

@@ -112,3 +112,11 @@ reason = "ring reset into its own synchronizer and into the core side's view of 
 scheme = "other"
 from = ["scan_in"]
 reason = "scan data, which moves only in shift with scan_en high and each chain on one clock; the chains are flushed by the scan shift check"
+
+# fills for ids that are not outstanding at the port, where the bank would take them
+[[extra_bench]]
+top = "tex_cache_fill_tb"
+files = ["tb/fill/tex_cache_fill_tb.sv"]
+inc = ["build/a1/rtl/common"]
+plusargs = ["+stepping=A1 +test=stale_fill +seed=1", "+stepping=A1 +test=stale_fill +seed=2", "+stepping=A1 +test=first_cycle_fill +seed=3",
+  "+stepping=A1 +test=unrequested_fill +seed=4", "+stepping=A1 +test=fill_after_reset +seed=5"]
