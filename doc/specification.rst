@@ -198,8 +198,9 @@ request leaves on the port and clears the mark at that id's fill. The fill regis
 the L2 fill port once and drives the data and entry to every bank, with the valid only to
 the bank in ``l2_fill_id[4:3]`` and only for an outstanding id. A fill for any other id is
 dropped there and sets STATUS.FILL_UNEXPECTED, since its request may still wait in the
-buffer, or for ``u_bank3`` in its relay, with its entry already sent in the bank. The fill for ``u_bank3`` passes one more relay register, and fill
-latency need not be equal between banks.
+buffer, or for ``u_bank3`` in its relay, with its entry already sent in the bank. The fill
+for ``u_bank3`` passes one more relay register, and fill latency need not be equal between
+banks.
 
 Invalidation
 ~~~~~~~~~~~~
