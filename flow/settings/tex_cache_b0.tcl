@@ -59,11 +59,14 @@ set relay_places {
   {u_bank3_request_relay.* u_bank3_credit_relay.* u_bank3_head_relay.* u_bank3_invalidate_relay.*
     u_bank3_l2_relay.* u_bank3_l2_credit_relay.*} {[box_x2 u_bank2]+1.5 58 [box_x1 u_bank3]-1.5 [box_y2 u_bank3]-2}
   {u_bank3_fill_relay.*} {[box_x1 u_bank2]+2 2 [box_x1 u_bank2]+60 [box_y1 u_bank2]-2}
-  {u_l2_arbiter.credit_q* u_l2_arbiter.credit_overflow*} {55 [die_y2]-14 80 [die_y2]-3}
+  {u_l2_arbiter.outstanding_q* u_l2_arbiter.fill_expected_q* u_l2_arbiter.fill_unexpected*
+    u_l2_arbiter.credit_q* u_l2_arbiter.credit_overflow*} {55 [die_y2]-14 80 [die_y2]-3}
 }
-# The L2 credit registers are held beside the L2 pins. Placed by their loads, the overflow flag
-# went to the register block, some 300 um from l2_req_credit, and that input missed setup by
-# 139 ps (layout of 5f334bc).
+# The registers behind the L2 credit and fill id inputs are held beside the L2 pins, with the
+# outstanding bits that the fill check reads. Placed by their loads, the overflow flag went to
+# the register block, some 300 um from l2_req_credit, and that input missed setup by 139 ps;
+# with only the credit registers held, the fill check's registers missed by 35 ps (layouts of
+# 5f334bc).
 # at 0.75 the crossbar region packed its own wiring into the gcells where the buses enter it
 set place_density 0.60
 set setup_margin 0
