@@ -583,18 +583,22 @@ module tex_cache_fill_tb;
   // credits the block holds and keep their fills, the next two wait in the top's buffer of
   // that bank and the rest in the bank. Every other id of the bank gets a stale fill, then
   // each request leaves and takes its own fill. A re-read of every sector must hit.
-  task automatic held_round(int bank, int tag, sector_list_t earlier, string name);
+  // The L2 side first frees more_credits further slots, so that later entries of the
+  // fill table are the ones that wait in the top's buffer.
+  task automatic held_round(int bank, int tag, sector_list_t earlier, int more_credits, string name);
     sector_t held[$];
     logic [4:0] stale[$];
     int unsigned requests_before;
     int leaving;
     wait_quiet(name);
     status_check(0, $sformatf("%s, before the held requests", name));
+    credit_owed += more_credits;
+    wait_quiet(name);
     fill_hold = 1;
     credit_hold = 1;
     leaving = credit_avail;
     requests_before = requests_since_reset;
-    for (int set = 0; set < leaving + 4; set++) held.push_back(sector_of(tag, 8 + set, bank, set % 4));
+    for (int set = 0; set < leaving + 4; set++) held.push_back(sector_of(tag + set / 8, 8 + set % 8, bank, set % 4));
     foreach (held[index]) send_one(held[index]);
     wait_requests(requests_before + 32'(leaving), name);
     wait (send_counts.size() == 0 && !driving);
@@ -623,36 +627,43 @@ module tex_cache_fill_tb;
 
   // tests
   // every id of the bank is used once with its fills held, so that each of them later
-  // comes back in a request that waits inside the block
+  // comes back in a request that waits inside the block; the L2 side then frees two more
+  // slots for each further pass, so that two, four and six requests leave and entries 2 to 7
+  // each wait in the top's buffer once
   task automatic run_stale_fill();
-    int banks [4] = '{0, 1, 2, 3};
-    for (int index = 3; index > 0; index--) begin
-      int other;
-      int keep;
-      other = random_range(0, index);
-      keep = banks[index];
-      banks[index] = banks[other];
-      banks[other] = keep;
-    end
     /* verilator unroll_disable */
-    for (int round = 0; round < 4; round++) begin
-      sector_t first[$];
-      int unsigned requests_before;
-      string name;
-      int bank;
-      bank = banks[round];
-      name = $sformatf("bank %0d", bank);
-      first.delete();
-      wait_quiet(name);
-      requests_before = requests_since_reset;
-      fill_hold = 1;
-      for (int set = 0; set < 8; set++) first.push_back(sector_of(1000 + 16 * round, set, bank, random_range(0, 3)));
-      foreach (first[index]) send_one(first[index]);
-      wait_requests(requests_before + 8, name);
-      for (int entry = 0; entry < 8; entry++)
-        if (!out_valid[8 * bank + entry]) fail($sformatf("%s: id %0d not in use with eight misses outstanding", name, 8 * bank + entry));
-      fill_hold = 0;
-      held_round(bank, 1001 + 16 * round, first, name);
+    for (int pass = 0; pass < 3; pass++) begin
+      int banks [4] = '{0, 1, 2, 3};
+      for (int index = 3; index > 0; index--) begin
+        int other;
+        int keep;
+        other = random_range(0, index);
+        keep = banks[index];
+        banks[index] = banks[other];
+        banks[other] = keep;
+      end
+      /* verilator unroll_disable */
+      for (int round = 0; round < 4; round++) begin
+        sector_t first[$];
+        int unsigned requests_before;
+        string name;
+        int bank;
+        int tag;
+        bank = banks[round];
+        tag = 1000 + 16 * (4 * pass + round);
+        name = $sformatf("bank %0d, pass %0d", bank, pass);
+        first.delete();
+        wait_quiet(name);
+        requests_before = requests_since_reset;
+        fill_hold = 1;
+        for (int set = 0; set < 8; set++) first.push_back(sector_of(tag, set, bank, random_range(0, 3)));
+        foreach (first[index]) send_one(first[index]);
+        wait_requests(requests_before + 8, name);
+        for (int entry = 0; entry < 8; entry++)
+          if (!out_valid[8 * bank + entry]) fail($sformatf("%s: id %0d not in use with eight misses outstanding", name, 8 * bank + entry));
+        fill_hold = 0;
+        held_round(bank, tag + 1, first, (pass > 0 && round == 0) ? 2 : 0, name);
+      end
     end
   endtask
 
@@ -737,7 +748,7 @@ module tex_cache_fill_tb;
     send_one(sector_of(701, 3, other_bank, 0));
     wait_quiet("first request after the reset");
     status_check(0, "first request after the reset");
-    held_round(bank, 702, none, $sformatf("bank %0d after the reset", bank));
+    held_round(bank, 702, none, 0, $sformatf("bank %0d after the reset", bank));
 
     // the other bank's id from before the reset, whose entry has been used and freed since
     if (before_reset.size() == 0) fail("the other bank had no request outstanding at the reset");
