@@ -15,30 +15,30 @@ Clocks
 ``ring_clk`` at 100 MHz, asynchronous to each other. Both must run while either reset is
 asserted. Otherwise ``ring_clk`` may stop while the node holds no packet. In the scan shift
 mode both run at 100 MHz. The clock pins are on the south edge, ``core_clk`` at x = 59.9 um
-and ``ring_clk`` at x = 397.5 um (pin left edges, from the abstract of the release run of
-commit da48e4c).
+and ``ring_clk`` at x = 400.7 um (pin left edges, from the abstract of the A0 top laid out with
+the L2 fill check, commit 5f334bc).
 
 Each timing view gives the clock insertion delay from the clock pin to the level's own
 registers, as its earliest and latest clock tree path. The chip's tree must balance its
 other sinks against these. The figures are for a rising clock with a 20 ps transition at the
-pin, read from the views that ``make handoff`` built from the layouts of the
-release run of commit da48e4c. The A1 views give the same figures at every level. A partition's figures
-start at its own clock pin.
+pin, read from the views that ``make handoff`` built from the layouts of commit 5f334bc, whose
+partitions are those of the release run of commit da48e4c. The A1 views give the same figures
+at every level. A partition's figures start at its own clock pin.
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             474 to 653   349 to 475   277 to 377
-``ring_clk`` block             327 to 342   242 to 254   192 to 203
+``core_clk`` block             438 to 581   327 to 425   261 to 335
+``ring_clk`` block             319 to 336   236 to 249   187 to 198
 ``core_clk`` ``tex_bank``      188 to 318   143 to 231   116 to 180
 ``core_clk`` ``tex_coalescer`` 244 to 285   179 to 208   141 to 165
 ============ ================= ============ ============ ============
 
 The spread on ``core_clk`` at the block includes the partitions' clock pins, which the top's
 tree reaches earlier than its own registers by each partition's insertion delay, and the
-routed skew of the top's own registers (75.5 ps at SS), which is above the top tree's
+routed skew of the top's own registers (45.7 ps at SS), which is above the top tree's
 own 40 ps target and listed as open. The slow view of the block gives ``core_clk`` a
-minimum period of 972.3 ps.
+minimum period of 972.2 ps.
 
 The B0 views, from the layouts of the release run of commit 4f32fb5, give these figures on
 the same terms:
@@ -154,11 +154,11 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
    * - west
      - M4, M6
      - ``texel_valid``, ``texel_data``
-     - y 22.0 to 165.0
+     - y 3.1 to 165.0
    * - north of the west leg
      - M5
      - ``l2_*``
-     - x 60.8 to 121.0
+     - x 60.2 to 116.4
    * - south
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``
@@ -166,7 +166,7 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
    * - south
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
-     - x 393.4 to 409.2
+     - x 393.9 to 410.4
    * - east of the south leg
      - none
      -
@@ -176,7 +176,10 @@ and 0.7S tall. S is fixed at RTL freeze at 442 um, a box of 195,364 um2, so the 
      -
      -
 
-The spans are read from the block's abstract from the release run of commit da48e4c, pin edge to pin edge. Against release 1.0 the ``texel_*``, ``l2_*`` and ring pins moved by up to 6.6 um, because the pin placer saw the partitions' new abstracts.
+The spans are read from the abstract of the A0 top laid out with the L2 fill check (commit
+5f334bc), pin edge to pin edge. The pin placer places the top's pins within their spans
+from the netlist, so against release 1.1 the ``texel_*`` pins reach 18.9 um lower, the
+``l2_*`` span ends 4.6 um shorter and ``ring_clk`` stands 3.2 um further east.
 
 C0 outline and pins
 ~~~~~~~~~~~~~~~~~~~
@@ -316,17 +319,21 @@ notch.
 Status
 ~~~~~~
 
-The views of A0 and A1 at all three levels were built by ``make handoff`` from the
-layouts of the release run of commit da48e4c, and those of B0 from the release run of commit
-4f32fb5, whose A0 and A1 layouts equal release 1.1's. Every set passes the hand-off check: every file is
-present and not empty, every pin of the abstract and port of the netlist is in every
-Liberty view with its direction, the supply pins are there, the three corners differ, the
-latest insertion delay falls from slow to fast, and the manifest matches the files. The
-check was seen to fail on a copy without its LEF, a view without ``scan_en`` and a fast view
-that was the slow one.
+The views of A0 and A1 at all three levels were built by ``make handoff`` from the layouts
+of commit 5f334bc, whose partitions equal release 1.1's and whose tops carry the L2 fill
+check. Both sets pass the hand-off check: every file is present and not empty, every pin of
+the abstract and port of the netlist is in every Liberty view with its direction, the supply
+pins are there, the three corners differ, the latest insertion delay falls from slow to
+fast, the manifest matches the files, and every SDC and timing view was written from the
+constraints that the level's sign-off configuration names for its mode (func for the timing
+views). The check was seen to fail on a copy without its LEF, a view without ``scan_en``, a
+fast view that was the slow one, A0's bank views judged against A1's configuration, and on
+the A1 bank's views as the hand-off wrote them before, from A0's constraints.
 
-The views of C0 were built the same way from the layouts of the release run of commit
-3489b04 and pass the same check.
+The views of B0 and C0 were built the same way from the layouts of the release runs of
+commits 4f32fb5 and 3489b04 and passed the check as it stood then, before the constraints
+item. B0's and C0's views have not been written from tops with the L2 fill check, whose
+layouts do not yet close.
 
 The sign-off command has not read the views, and no flat timing of the block was run on
 them; sign-off and flat timing read the layouts that the views were written from.
@@ -336,8 +343,10 @@ Steppings
 
 A0 is the base stepping and A1 its metal-only respin. Both have the same outline, pins,
 placement and every layer below M1, so an A1 block drops into an A0 floorplan unchanged.
-B0 is a full-layer stepping for the 1.1 GHz speed grade with A1's function, A0's outline
-and pins, and a layout of its own, so a B0 block also drops into the same floorplan.
+B0 is a full-layer stepping for the 1.1 GHz speed grade with A1's function, A0's outline,
+pin edges and layers, and a layout of its own. Its pins lie in A0's spans at the positions of
+its own abstract, which the floorplan must take, since the pin placer places each top's pins
+from its netlist.
 Their ports and registers are the same, and they behave differently in two places only.
 
 .. list-table::

@@ -119,3 +119,20 @@ What was not run or is still open
 Until the configurations list the partition testbenches, a run of the command on the
 committed configurations draws the same survivors as before. The gate-level runs of the
 partition testbenches on the synthesized and routed netlists were not made.
+
+The L2 fill check
+-----------------
+
+With the top dropping every fill for an id that is not outstanding at the L2 port, the
+whole-run mutant check of the A0 top (layout of commit 5f334bc) left two new survivors:
+
+* 11: the outstanding bit of id 23 (``u_bank2``'s entry 7) held at 1 once set. The top's
+  benches never let that entry wait in the top's buffer while a stale fill for it came.
+  ``tb/fill/tex_cache_fill_tb.sv`` now lets two, four and six requests leave in turn, so that
+  entries 2 to 7 of every bank each wait there once; a hand-made copy with that bit held at
+  1 fails both ``stale_fill`` runs (stale fill for id 23 in pass 2, STATUS reads 0).
+  Entries 0 and 1 never wait in the top's buffer in these runs.
+* 102: the bank's fill check taking any fill. From the top's ports it can no longer be seen,
+  since the top passes a bank only fills of outstanding ids, so no top-level test can kill
+  it. ``tb/fill/tex_bank_fill_tb.sv`` checks it at the bank's ports, as an extra bench of
+  every bank configuration, and fails on a hand-made copy whose check takes any fill.

@@ -1,0 +1,150 @@
+L2 fills for ids that are not outstanding
+========================================
+
+A fill whose id has no outstanding request must be dropped and set STATUS.FILL_UNEXPECTED
+(*Seine-TEX interface*, L2 fill port). Each bank marked a fill-table entry sent in the cycle in
+which it passed the entry to the top, where the request can still wait in the L2 arbiter's
+two-entry buffer of that bank (and in ``u_bank3``'s relay before it) without having left on the
+port. A fill for such an id reached the bank, passed its check and was written as the sector's
+data. The testbench's ``fill_for_waiting_request`` case at the end of the ``registers`` run
+shows it on every stepping: one credit, four misses in one bank, fills for the bank's other
+seven ids. On the RTL of 63fade3 the run fails with STATUS reading 1 after the clear.
+
+Where the mend sits
+-------------------
+
+A mend in the bank was tried first: a further entry state for entries that have left the bank
+but not the top's buffer, which turn sent when the bank's L2 credit comes back. The top returns
+that credit, in order, as the buffer entry leaves on the port. The top-level case then passes,
+but the bank's own testbench fails both of its runs (``traffic`` seeds 1 and 2, "a fill was
+reported unexpected" from cycle 48). That bench lets L2 return a fill before the bank's credit,
+as the bank's port table allows, so a bank alone cannot tell a buffered entry from one on the
+port. Only the top sees the port.
+
+The L2 arbiter now keeps one bit per id, set when the request leaves on the port and cleared at
+that id's fill, and passes a fill to its bank only for a set bit. Any other fill is dropped at
+the top and sets STATUS.FILL_UNEXPECTED. The bank RTL is unchanged, so every partition stays as
+released, and the top changes in every stepping.
+
+Synthesis
+---------
+
+The first form of the check sat in the fill register's own input logic, and synthesis then
+built each top about 10,600 cells larger (54,671 for A0, 54,516 for B0 and C0). B0's top left
+3,029 tracks of global-route overflow and A0's 118. Trial syntheses of B0's top, each a copy of
+its RTL with one change, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+   * - release 1.3, no check
+     - 43,937
+   * - check in the fill register's input logic
+     - 54,516
+   * - outstanding bits kept, valid not gated
+     - 43,770
+   * - check on a register of its own, gating the valid at the output (kept)
+     - 44,132
+   * - the same with one register per bank
+     - 50,764
+   * - check read from the registered fill, one cycle behind the port
+     - 50,733 (50,474 with the mux written as AND-OR, 50,802 with another synthesis seed)
+
+The structure behind the growth was not found. The kept form adds 195 cells over release 1.3,
+and its fill register's input logic is as it was.
+
+Layouts of the tops
+-------------------
+
+Every partition's files equal its release (``make check-release-hashes``: the 12 A0 and A1
+and the 6 B0 partition files), so only the tops were laid out again, each from its own
+settings. The A0 top, and with it the A1 top, closed on the first run. The 909 ps tops did not:
+the L2 inputs arrive 550 ps into the cycle, and the fill id now passes a 32-way lookup of the
+outstanding bits before its register. Each row below is one run of the top from floorplan to
+final layout, with the worst slack at SS by the flow's extraction and the worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Change to the settings
+     - Setup, hold (ps)
+     - Register skew
+     - Worst paths
+   * - A0
+     - none
+     - +27.8, +19.8
+     - 45.7 ps
+     - none failing
+   * - B0
+     - none
+     - -139.2, +25.5
+     - 66.3 ps
+     - ``l2_req_credit`` to the overflow flag, placed 300 um from the pin; three paths
+       between the crossbar and the banks (-63 to -91) on the skew
+   * - B0
+     - L2 credit registers held at the L2 pins, leaf balance as in C0, two root buffers
+     - -35.3, +15.8
+     - 45.9 ps
+     - the fill check's registers (-35); ``l2_fill_data`` inputs (-25) behind hold buffers
+   * - B0
+     - the fill check's registers and outstanding bits held at the pins as well
+     - -24.0, +19.5
+     - 43.6 ps
+     - two outstanding bits (-24.0 and -2.1), from ``l2_fill_id[4]`` through four hold
+       buffers shared with registers on later clocks
+   * - B0
+     - only the fill check's two registers and the credit registers held
+     - -79.0 at placement
+     -
+     - the lookup placed by the outstanding bits, 150 um from the pins; stopped
+   * - B0
+     - every L2 arbiter register held at the pins
+     - -197.1 after routing
+     -
+     - the arbiter's paths to the banks; stopped
+   * - C0
+     - none
+     - -41.7, +18.1
+     - 51.1 ps
+     - the fill check's registers (-41.7, clocked 90 ps ahead of the port reference); texel
+       registers (-22 to -28)
+   * - C0
+     - the fill check's registers, outstanding bits and credit registers held at the pins
+     - global route left 65 tracks over on 32 gcell edges
+     -
+     - at the east mouth of the channel between ``u_bank2`` and ``u_bank1``; stopped
+
+A form of the check that reads the registered fill, one cycle behind the port, was laid out
+on B0 and C0 as well, since it takes the lookup off the input cycle. Synthesis built it with
+50,733 cells (table above). After repair on the global routes B0 stood at -11.1 ps and C0 at
+-288.3 ps, and both runs were stopped during detailed routing, C0's with 236 violations left
+at its ninth iteration. The form is not kept.
+
+The B0 row kept in the settings is the third, which leaves two outstanding bits at -24.0 and
+-2.1 ps. Its hold buffers on ``l2_fill_id[4]`` serve the fill register, whose gated clock comes
+later, and cost the outstanding bits' setup, so the next step is a hold repair that keeps to
+the late branch, or a later clock for the held registers.
+
+Hand-off constraints
+--------------------
+
+The hand-off named a stepping's constraint files by a suffix that A1 lacks, so the A1 bank's
+SDC and timing views were written from A0's constraints, which keep an 880 ps bound through
+``u_tag_loop.tag_hit`` and ``sector_valid`` that A1's drop. The hand-off check now compares
+the constraints each view was written from, as the manifest records them, with the mode's
+file in the level's sign-off configuration. Before the hand-off took its files from the
+configuration, it failed on the A1 bank (``make handoff-a1-tex_bank`` on the layouts of
+5f334bc):
+
+.. code-block:: text
+
+   FAIL constraints: tex_bank.func.sdc written from constraints/tex_bank.func.sdc, signoff/tex_bank_a1.toml signs off func with constraints/tex_bank_a1.func.sdc
+   FAIL constraints: tex_bank.shift.sdc written from constraints/tex_bank.shift.sdc, signoff/tex_bank_a1.toml signs off shift with constraints/tex_bank_a1.shift.sdc
+   FAIL constraints: tex_bank_fast.lib written from constraints/tex_bank.func.sdc, signoff/tex_bank_a1.toml signs off func with constraints/tex_bank_a1.func.sdc
+   FAIL: 5 failed, hand-off of tex_bank in build/handoff/a1/tex_bank
+
+and after it, ``make handoff-a0 handoff-check-bad handoff-a1`` passed every level of both
+steppings.
