@@ -124,9 +124,20 @@ on B0 and C0 as well, since it takes the lookup off the input cycle. Synthesis b
 at its ninth iteration. The form is not kept.
 
 The B0 row kept in the settings is the third, which leaves two outstanding bits at -24.0 and
--2.1 ps. Its hold buffers on ``l2_fill_id[4]`` serve the fill register, whose gated clock comes
-later, and cost the outstanding bits' setup, so the next step is a hold repair that keeps to
-the late branch, or a later clock for the held registers.
+-2.1 ps. By the fast corner's hold paths from ``l2_fill_id[4]`` on that layout, its hold
+buffers serve the fill check's own register and the fill register (+7.9 and +8.5 ps of hold
+left), and they delay the clear of the outstanding bits as well, which is what misses setup.
+
+One form not yet laid out takes the clear off the input cycle: the outstanding bits clear
+from the registered fill, a cycle later, and the lookup masks the id that was taken in the
+cycle before. A trial synthesis of B0's top gave 44,365 cells. Over random traffic it drives
+what A0's arbiter drives except where a bank sends an id again in the cycle after its fill
+was taken, which a bank cannot do, since its entry frees only once the fill is written; a
+comparison that keeps to the banks' rules has not been written. Laid out on B0 with the kept
+settings (a copy of the tree, outside the repository), it ended at -17.0 ps of setup at SS
+(TNS -359 ps) and -0.5 ps of hold at FF by the flow's extraction, on the L2 inputs alike: the
+fill check's register, the credit counter and the fill data each miss by 13 to 17 ps, with
+42.4 ps of register skew and an insertion delay of 649.1 ps.
 
 Hand-off constraints
 --------------------

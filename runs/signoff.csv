@@ -58,19 +58,19 @@ tex_bank_c0,timed_endpoints,18180
 tex_bank_c0,wire_length_um,118096
 tex_cache,bench_hit_latency_cycles,11
 tex_cache,bench_peak_quads_per_kcycle,1000
-tex_cache,cell_area_um2,9517.14
+tex_cache,cell_area_um2,9446.02
 tex_cache,core_area_um2,195355
 tex_cache,die_area_um2,195364
 tex_cache,excepted_endpoints,351
 tex_cache,exceptions,11
-tex_cache,hold_slack_ns,0.009688
+tex_cache,hold_slack_ns,0.010227
 tex_cache,max_delays_ns,11
 tex_cache,period_ns,1
-tex_cache,power_mw,196.086
-tex_cache,setup_slack_ns,0.02386
-tex_cache,synth_cells,43882
-tex_cache,timed_endpoints,38874
-tex_cache,wire_length_um,1.04453e+06
+tex_cache,power_mw,196.104
+tex_cache,setup_slack_ns,0.021124
+tex_cache,synth_cells,44232
+tex_cache,timed_endpoints,39016
+tex_cache,wire_length_um,1.03858e+06
 tex_cache_a1,bench_hit_latency_cycles,11
 tex_cache_a1,bench_peak_quads_per_kcycle,1000
 tex_cache_a1,cell_area_um2,9517.14
