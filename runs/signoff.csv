@@ -73,19 +73,19 @@ tex_cache,timed_endpoints,39016
 tex_cache,wire_length_um,1.03858e+06
 tex_cache_a1,bench_hit_latency_cycles,11
 tex_cache_a1,bench_peak_quads_per_kcycle,1000
-tex_cache_a1,cell_area_um2,9517.14
+tex_cache_a1,cell_area_um2,9446.02
 tex_cache_a1,core_area_um2,195355
 tex_cache_a1,die_area_um2,195364
 tex_cache_a1,excepted_endpoints,351
 tex_cache_a1,exceptions,11
-tex_cache_a1,hold_slack_ns,0.009688
+tex_cache_a1,hold_slack_ns,0.010225
 tex_cache_a1,max_delays_ns,11
 tex_cache_a1,period_ns,1
-tex_cache_a1,power_mw,196.087
-tex_cache_a1,setup_slack_ns,0.023854
-tex_cache_a1,synth_cells,43882
-tex_cache_a1,timed_endpoints,38876
-tex_cache_a1,wire_length_um,1.04453e+06
+tex_cache_a1,power_mw,196.105
+tex_cache_a1,setup_slack_ns,0.021124
+tex_cache_a1,synth_cells,44232
+tex_cache_a1,timed_endpoints,39018
+tex_cache_a1,wire_length_um,1.03858e+06
 tex_cache_b0,bench_hit_latency_cycles,11
 tex_cache_b0,bench_peak_quads_per_kcycle,1000
 tex_cache_b0,cell_area_um2,9392.28
