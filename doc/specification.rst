@@ -200,7 +200,8 @@ the bank in ``l2_fill_id[4:3]`` and only for an outstanding id. A fill for any o
 dropped there and sets STATUS.FILL_UNEXPECTED, since its request may still wait in the
 buffer, or for ``u_bank3`` in its relay, with its entry already sent in the bank. The fill
 for ``u_bank3`` passes one more relay register, and fill latency need not be equal between
-banks.
+banks. In B0 and C0 the fill and the credit reach the arbiter through registers at the port
+(Speed grade B0, L2 port registers).
 
 Invalidation
 ~~~~~~~~~~~~
@@ -645,12 +646,12 @@ An XOR of every layer below M1 against the A0 GDS must be empty.
 Speed grade B0
 --------------
 
-B0 is a full-layer stepping for a 1.1 GHz speed grade. It has A1's ports and cycle-by-cycle
-behaviour and A0's outline, pins, floorplan, test plan and spare plan, and only the
-functional cycle is shorter. Its RTL master, ``rtl_b0``, is the A0 RTL with both A1 patches
-applied and a clock gate for each SRAM (SRAM clock gates, below). The B0 layouts closed at
-the shorter cycle without a change to the pipeline, so the 11-cycle hit latency and the peak
-of one quad per cycle are those of A0. B0's power over the testbench's workload run is held
+B0 is a full-layer stepping for a 1.1 GHz speed grade. It has A1's ports and A0's outline,
+pins, floorplan, test plan and spare plan. Its RTL master, ``rtl_b0``, is the A0 RTL with
+both A1 patches applied, a clock gate for each SRAM (SRAM clock gates, below) and a register
+at the L2 fill and credit inputs (L2 port registers, below). Apart from that register, which
+adds a cycle to every fill and credit, B0 behaves as A1 cycle by cycle, and the 11-cycle hit
+latency and the peak of one quad per cycle are those of A0. B0's power over the testbench's workload run is held
 to at most 193.1 mW, 10% below the 214.6 mW of its first layout.
 
 ================================= ======================== ===============================
@@ -705,6 +706,27 @@ of ``scan_en``, whose case analysis would otherwise keep them from repair.
 The tie net of every spare group is held from repair together with the spare cells, so that
 each spare input stays on its group's tie cell.
 
+L2 port registers
+~~~~~~~~~~~~~~~~~
+
+The L2 inputs arrive 550 ps into the cycle, which leaves them 359 ps at 909 ps, and the
+fill check of the L2 arbiter (Top, above) puts a lookup of the 32 outstanding bits between
+``l2_fill_id`` and its register. With the check's register taking the port directly, as in
+A0, the B0 top missed setup on those inputs in each of six layouts, by 17 to 197 ps, and the
+C0 top by 42 ps (``runs/l2_fill_check.rst``). B0 therefore takes
+``l2_fill_valid``, ``l2_fill_id`` and ``l2_fill_data`` into a pipe register at the port
+(``u_l2_fill_port``, its data clock gated by the valid) and ``l2_req_credit`` into a
+register of its own (``port_credit``), with no logic in front of either, and the arbiter
+reads them there. A fill therefore reaches its bank one cycle later than in A0, and a credit
+counts one cycle later, so a miss takes one more cycle and a returned credit serves a request
+one cycle later. A credit beyond 31 is judged against the counter in the cycle after it
+arrived.
+
+The outstanding bits follow the port a cycle behind as well: a bit is set from the request
+registers, in the cycle after its request was on the port, and cleared in the cycle after
+its fill was. A fill is thus judged by the requests that had left by the cycle in which it
+was on the port, as in A0, which the interface states (L2 fill port).
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -734,7 +756,7 @@ Derivative C0
 -------------
 
 C0 is a cost-down derivative of B0 for a smaller SM. It keeps B0's function (A1's, with a
-clock gate for each SRAM), ports, 909 ps cycle, 11-cycle hit latency, peak of one quad per
+clock gate for each SRAM and the L2 port registers), ports, 909 ps cycle, 11-cycle hit latency, peak of one quad per
 cycle, port budgets, IR split, pin edges, layers, channels, SLVT share, scan, clock gating and
 spares, and replaces each bank's four ``fakeram7_64x256`` with one ``fakeram7_256x256``. The
 partitions and the box shrink with the banks. C0 builds from its own files, named with

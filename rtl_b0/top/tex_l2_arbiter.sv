@@ -125,19 +125,20 @@ module tex_l2_arbiter (
   // A request is outstanding from the cycle in which it leaves on the port until its fill. A
   // bank counts an entry as sent once it has passed it to this buffer, where it may still wait
   // for a credit (and in the relay of u_bank3 before that), so only the port knows which ids L2
-  // may answer. A fill for an id that is not outstanding is dropped here and reported.
+  // may answer. A fill for an id that is not outstanding is dropped here and reported. The
+  // fill and credit inputs reach this arbiter through the top's port registers, a cycle after
+  // they were on the port, so the bits follow the port a cycle behind as well: each is set
+  // from the request registers, a cycle after its request was on the port.
   logic [31:0] outstanding_q;
-  logic [4:0]  send_id;
   logic        fill_expected;
 
-  assign send_id = {grant_bank, head[grant_bank][2:0]};
   assign fill_expected = outstanding_q[l2_fill_id];
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 32; i++) begin
       if (!rst_n) begin
         outstanding_q[i] <= 1'b0;
-      end else if (send && send_id == 5'(i)) begin
+      end else if (l2_req_valid && l2_req_id == 5'(i)) begin
         outstanding_q[i] <= 1'b1;
       end else if (l2_fill_valid && l2_fill_id == 5'(i)) begin
         outstanding_q[i] <= 1'b0;

@@ -544,6 +544,35 @@ module tex_cache (
   );
 
   // l2 requests and fills
+  // L2 port registers
+  // The L2 inputs arrive 550 ps into the 909 ps cycle, so the fill and the credit are each
+  // taken into a register at the port with no logic in front of it, and reach the arbiter a
+  // cycle later.
+  logic         port_credit;
+  logic         port_fill_valid;
+  logic [4:0]   port_fill_id;
+  logic [255:0] port_fill_data;
+
+  tex_pipe_register #(
+    .WIDTH(261)
+  ) u_l2_fill_port (
+    .core_clk (core_clk),
+    .rst_n    (core_rst_dist_q),
+    .scan_en  (scan_en),
+    .in_valid (l2_fill_valid),
+    .in_data  ({l2_fill_id, l2_fill_data}),
+    .out_valid(port_fill_valid),
+    .out_data ({port_fill_id, port_fill_data})
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_dist_q) begin
+      port_credit <= 1'b0;
+    end else begin
+      port_credit <= l2_req_credit;
+    end
+  end
+
   tex_l2_arbiter u_l2_arbiter (
     .core_clk       (core_clk),
     .rst_n          (core_rst_dist_q),
@@ -555,10 +584,10 @@ module tex_cache (
     .l2_req_valid   (l2_req_valid_q),
     .l2_req_sector  (l2_req_sector),
     .l2_req_id      (l2_req_id),
-    .l2_req_credit  (l2_req_credit),
-    .l2_fill_valid  (l2_fill_valid),
-    .l2_fill_id     (l2_fill_id),
-    .l2_fill_data   (l2_fill_data),
+    .l2_req_credit  (port_credit),
+    .l2_fill_valid  (port_fill_valid),
+    .l2_fill_id     (port_fill_id),
+    .l2_fill_data   (port_fill_data),
     .fill_valid     (fill_valid),
     .fill_entry     (fill_entry),
     .fill_data      (fill_data),
