@@ -59,14 +59,7 @@ set relay_places {
   {u_bank3_request_relay.* u_bank3_credit_relay.* u_bank3_head_relay.* u_bank3_invalidate_relay.*
     u_bank3_l2_relay.* u_bank3_l2_credit_relay.*} {[box_x2 u_bank2]+1.5 58 [box_x1 u_bank3]-1.5 [box_y2 u_bank3]-2}
   {u_bank3_fill_relay.*} {[box_x1 u_bank2]+2 2 [box_x1 u_bank2]+60 [box_y1 u_bank2]-2}
-  {u_l2_arbiter.outstanding_q* u_l2_arbiter.fill_expected_q* u_l2_arbiter.fill_unexpected*
-    u_l2_arbiter.credit_q* u_l2_arbiter.credit_overflow*} {55 [die_y2]-14 80 [die_y2]-3}
 }
-# The registers behind the L2 credit and fill id inputs are held beside the L2 pins, with the
-# outstanding bits that the fill check reads. Placed by their loads, the overflow flag went to
-# the register block, some 300 um from l2_req_credit, and that input missed setup by 139 ps;
-# with only the credit registers held, the fill check's registers missed by 35 ps (layouts of
-# 5f334bc).
 # at 0.75 the crossbar region packed its own wiring into the gcells where the buses enter it
 set place_density 0.60
 set setup_margin 0
@@ -91,9 +84,9 @@ set cts_max_skew 40
 # crossbar and the banks missing setup by 63 to 91 ps on it, so the leaves clocked more than
 # 12 ps ahead of the mean take a buffer at their driver, as in C0.
 set clock_leaf_balance {12 BUFx12f_ASAP7_75t_R}
-# With the L2 credit registers held at the pins, the tree came out at 540.7 ps, short of the
-# stated 620 ps by more than its 70 ps, so two buffers at the root add some 45 ps to every
-# register and partition pin alike.
+# In a layout of 5f334bc, with the L2 credit registers held at the pins, the tree came out at
+# 540.7 ps, short of the stated 620 ps by more than its 70 ps, so two buffers at the root add
+# some 45 ps to every register and partition pin alike.
 set clock_root_delay_cells {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # repair after the tree
