@@ -40,39 +40,39 @@ routed skew of the top's own registers (45.7 ps at SS), which is above the top t
 own 40 ps target and listed as open. The slow view of the block gives ``core_clk`` a
 minimum period of 972.2 ps.
 
-The B0 views, from the layouts of the release run of commit 4f32fb5, give these figures on
-the same terms:
+The B0 views, from the layouts of commit 74e0a91 (the top with the L2 port registers, the
+partitions of release 1.3), give these figures on the same terms:
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             472 to 589   334 to 426   255 to 335
-``ring_clk`` block             310 to 324   233 to 243   186 to 195
+``core_clk`` block             525 to 663   377 to 484   292 to 383
+``ring_clk`` block             364 to 381   274 to 286   221 to 230
 ``core_clk`` ``tex_bank``      196 to 293   138 to 212   104 to 167
 ``core_clk`` ``tex_coalescer`` 242 to 281   177 to 204   138 to 160
 ============ ================= ============ ============ ============
 
-The routed skew of the B0 top's own registers is 43.9 ps at SS, also above the 40 ps target
+The routed skew of the B0 top's own registers is 45.7 ps at SS, also above the 40 ps target
 and listed as open. The slow view of the B0 block gives ``core_clk`` a minimum period of
-883.9 ps and ``ring_clk`` one of 756.7 ps, against the 909 ps and 10 ns cycles. Its port
+874.5 ps and ``ring_clk`` one of 734.9 ps, against the 909 ps and 10 ns cycles. Its port
 budgets are A0's: 400 ps outside on the request and texel ports, 550 ps on the L2 ports and
 5 ns on the ring ports, because the neighbours' delays do not shrink with the grade.
 
-The C0 views, from the layouts of the release run of commit 3489b04, give these figures on
-the same terms:
+The C0 views, from the layouts of commit 74e0a91 (the top with the L2 port registers, the
+partitions built from release 1.4's sources), give these figures on the same terms:
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             442 to 557   322 to 406   247 to 318
-``ring_clk`` block             260 to 277   193 to 204   152 to 161
+``core_clk`` block             472 to 578   340 to 420   265 to 330
+``ring_clk`` block             298 to 313   219 to 230   173 to 182
 ``core_clk`` ``tex_bank``      160 to 236   115 to 170   88 to 133
 ``core_clk`` ``tex_coalescer`` 277 to 313   200 to 229   154 to 182
 ============ ================= ============ ============ ============
 
-The routed skew of the C0 top's own registers is 46.9 ps at SS, above the 40 ps target and
-listed as open. The slow view of the C0 block gives ``core_clk`` a minimum period of 858.1 ps
-and ``ring_clk`` one of 724.7 ps, against the 909 ps and 10 ns cycles, and its port budgets
+The routed skew of the C0 top's own registers is 27.6 ps at SS, within the 40 ps target. The
+slow view of the C0 block gives ``core_clk`` a minimum period of 904.6 ps and ``ring_clk`` one
+of 689.6 ps, against the 909 ps and 10 ns cycles, and its port budgets
 are B0's.
 
 Resets
@@ -203,11 +203,11 @@ floorplan of A0, A1 and B0. Its pins keep their edges and layers at C0's own pos
    * - west
      - M4, M6
      - ``texel_valid``, ``texel_data``
-     - y 42.5 to 165.0
+     - y 20.7 to 165.0
    * - north of the west leg
      - M5
      - ``l2_*``
-     - x 64.6 to 169.7
+     - x 61.1 to 176.6
    * - south
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``
@@ -215,10 +215,13 @@ floorplan of A0, A1 and B0. Its pins keep their edges and layers at C0's own pos
    * - south
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
-     - x 340.7 to 357.0
+     - x 339.7 to 356.1
 
-The spans are read from the finished C0 top of the release run of commit 3489b04, pin edge
-to pin edge. ``core_clk`` stands at x = 56.5 um and ``ring_clk`` at x = 347.0 um. For the drop
+The spans are read from the C0 top laid out with the L2 port registers (commit 74e0a91), pin
+edge to pin edge. ``core_clk`` stands at x = 56.5 um and ``ring_clk`` at x = 350.3 um. The pin
+placer places the pins within their edges from the netlist, so against release 1.4 the
+``texel_*`` pins reach 21.8 um lower, the ``l2_*`` span is 9.4 um longer and ``ring_clk``
+stands 3.3 um further east. For the drop
 analysis each of C0's four 256x256 SRAMs counts as 26.4 mW, the four 64x256 arrays that it
 replaces, and C0 splits the 3% as B0 does, 1.8% to the top and 1.2% to each partition.
 
@@ -330,10 +333,10 @@ views). The check was seen to fail on a copy without its LEF, a view without ``s
 fast view that was the slow one, A0's bank views judged against A1's configuration, and on
 the A1 bank's views as the hand-off wrote them before, from A0's constraints.
 
-The views of B0 and C0 were built the same way from the layouts of the release runs of
-commits 4f32fb5 and 3489b04 and passed the check as it stood then, before the constraints
-item. B0's and C0's views have not been written from tops with the L2 fill check, whose
-layouts do not yet close.
+The views of B0 and C0 were built by ``make handoff-b0 handoff-c0`` from the layouts of commit
+74e0a91, whose partitions are built from the sources of releases 1.3 and 1.4 (B0's equal
+release 1.3's hashes) and whose tops carry the L2 fill check and the L2 port registers. Both
+sets pass the same check, the constraints item included.
 
 The sign-off command has not read the views, and no flat timing of the block was run on
 them; sign-off and flat timing read the layouts that the views were written from.
@@ -344,9 +347,11 @@ Steppings
 A0 is the base stepping and A1 its metal-only respin. Both have the same outline, pins,
 placement and every layer below M1, so an A1 block drops into an A0 floorplan unchanged.
 B0 is a full-layer stepping for the 1.1 GHz speed grade with A1's function, A0's outline,
-pin edges and layers, and a layout of its own. Its pins lie in A0's spans at the positions of
-its own abstract, which the floorplan must take, since the pin placer places each top's pins
-from its netlist.
+pin edges and layers, and a layout of its own. Its pins lie at the positions of its own
+abstract, which the floorplan must take, since the pin placer places each top's pins from its
+netlist. In the B0 top laid out with the L2 port registers (commit 74e0a91) the ``l2_*`` pins
+span x 57.9 to 98.2 um, the ``texel_*`` pins y 21.5 to 165.0 um, the request pins y 194.4
+to 347.3 um and the ring pins x 393.8 to 410.0 um, and the clock pins stand where A0's do.
 Their ports and registers are the same, and they behave differently in two places only.
 
 .. list-table::
@@ -363,13 +368,16 @@ Their ports and registers are the same, and they behave differently in two place
      - set when the replay queue fills, cleared by a write of 1
 
 C0 is B0 with one 256x256 SRAM in each bank, in a 391 um box of its own. It has B0's ports,
-registers, function and cycle, so it also behaves as A1, but for one timing: in C0 a fill
-and a read of the same bank cannot share the bank's one SRAM, so a read waits a cycle behind
-each fill written into its bank. Hits without conflicts see no fill, so the hit latency
+registers, function and cycle, L2 port registers included, so it also behaves as B0, but for
+one timing: in C0 a fill and a read of the same bank cannot share the bank's one SRAM, so a
+read waits a cycle behind each fill written into its bank. Hits without conflicts see no fill, so the hit latency
 (11 cycles) and the peak of one quad per cycle are B0's. The cost on mixed traffic is given
 in ``runs/c0_area.rst``.
 
-B0 behaves as A1 in every cycle. The block has no register that tells the steppings apart. The A1 block is the A0 top layout
+B0 and C0 take the L2 fill and credit inputs into registers at the port, so in both a fill
+reaches its bank, and a credit counts, one cycle later than in A0 and A1 (*Seine-TEX
+specification*, Speed grade B0, L2 port registers): a miss takes one cycle more. Apart from
+that, B0 behaves as A1 in every cycle. The block has no register that tells the steppings apart. The A1 block is the A0 top layout
 with the A1 partitions in place. The A0 top already holds the net into the coalescer's
 ``status_clear`` pin to the partition's budget, so the A1 clear register closes at the top
 without a change there. Its views keep the cell and pin names of A0, and the

@@ -51,9 +51,21 @@ its RTL with one change, gave:
      - 50,764
    * - check read from the registered fill, one cycle behind the port
      - 50,733 (50,474 with the mux written as AND-OR, 50,802 with another synthesis seed)
+   * - the kept form, with the bits cleared from the registered fill (not laid out as the
+       kept form; see below)
+     - 44,365
+   * - B0 and C0: registers for the L2 inputs written inside the L2 arbiter
+     - 51,339 (51,303 and 51,385 with two other seeds, 51,070 built for area, 51,403 with
+       the operators of the 44,365 build)
+   * - B0 and C0: the same registers as a pipe register in the top, ahead of the arbiter
+       (kept for B0 and C0)
+     - 44,689
 
-The structure behind the growth was not found. The kept form adds 195 cells over release 1.3,
-and its fill register's input logic is as it was.
+The structure behind the growth was not found. Each large build differs from the small ones
+across the whole top, mostly in the crossbar's multiplexers (some 4,900 more ``OA331x1``,
+2,700 more inverters), and the synthesis record of the two builds differs in one choice of
+cover, not in any operator. The kept form adds 195 cells over release 1.3, and its fill
+register's input logic is as it was.
 
 Layouts of the tops
 -------------------
@@ -128,7 +140,7 @@ The B0 row kept in the settings is the third, which leaves two outstanding bits 
 buffers serve the fill check's own register and the fill register (+7.9 and +8.5 ps of hold
 left), and they delay the clear of the outstanding bits as well, which is what misses setup.
 
-One form not yet laid out takes the clear off the input cycle: the outstanding bits clear
+A further form takes the clear off the input cycle: the outstanding bits clear
 from the registered fill, a cycle later, and the lookup masks the id that was taken in the
 cycle before. A trial synthesis of B0's top gave 44,365 cells. Over random traffic it drives
 what A0's arbiter drives except where a bank sends an id again in the cycle after its fill
@@ -138,6 +150,59 @@ settings (a copy of the tree, outside the repository), it ended at -17.0 ps of s
 (TNS -359 ps) and -0.5 ps of hold at FF by the flow's extraction, on the L2 inputs alike: the
 fill check's register, the credit counter and the fill data each miss by 13 to 17 ps, with
 42.4 ps of register skew and an insertion delay of 649.1 ps.
+
+Registers at the L2 port (B0 and C0)
+------------------------------------
+
+On the B0 layout of 3f6184c, the fast corner's hold paths and the slow corner's setup paths
+of every register that takes an L2 input were read together (the flow's extraction). Setup
+at SS plus hold at FF came to 28 to 59 ps for the fill data registers, 14 ps for the fill
+check's register and -7 ps for the worst outstanding bit. The input window is 550 ps wide
+(maximum 550 ps, minimum 0 ps, against the same reference register), and the clock reaches
+the reference and the capture register through some 600 ps of tree at SS with 5% derate on
+each, so both checks are tight on every L2 input. Where a register's cone from the inputs
+holds short paths beside long ones, the short paths need hold delay, and a delay cell at the
+input or at the register's D pin lies on the long paths too: on that layout three cells on
+``l2_fill_id[4]``, which the fill check's register and the fill register needed, and one at
+the D pin of ``outstanding_q[22]`` held 70 ps of its 228 ps path at SS. No placement or tree
+setting takes that delay off the long paths, and each form of the check left a lookup or a
+decode in the cone.
+
+B0 and C0 therefore take the L2 inputs into registers at the port with no logic in front of
+them: the fill (valid, id and data) into a pipe register, ``u_l2_fill_port``, and
+``l2_req_credit`` into ``port_credit``. The arbiter reads them a cycle later, and its
+outstanding bits are set from the request registers, so they follow the port a cycle behind
+as the fill does (specification, Speed grade B0, L2 port registers). The B0 and C0 benches
+pass with it (``signoff run --only design,bench``: 16 of 16 items each). Written inside the
+arbiter, the registers made synthesis build the large form of the top (51,339 cells); as a
+pipe register in the top they build with 44,689 (table above).
+
+Each top was laid out once from this RTL, B0 with the L2 arbiter no longer held at the pins
+and C0 with its settings as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Setup at SS
+     - Hold at FF
+     - Register skew
+     - Insertion delay
+     - Worst setup paths
+   * - B0
+     - +19.9 ps
+     - +2.6 ps
+     - 45.7 ps
+     - 637.5 ps
+     - the port's fill data registers, from ``l2_fill_data``
+   * - C0
+     - +4.4 ps
+     - +2.1 ps
+     - 27.6 ps
+     - 553.9 ps
+     - the ``u_bank3`` fill relay, from the fill register
+
+These figures are the flow's, on its extraction of the final layouts of 74e0a91.
 
 Hand-off constraints
 --------------------
