@@ -115,9 +115,118 @@ proc nearest {places x y} {
 }
 # flops still move when they are legalized, most in the narrow channels of the top
 set margin 10.0
+
+# A flop can stand over a partition after global placement, and a group put there is split
+# by legalization over the partition's sides, with its tie net running between them (B0 top,
+# layout of 74e0a91: group 282 over u_bank2, a tie net of 0.82 ns slew at SS). A level that
+# sets spare_places_in_rows moves such a place to the nearest point beside the blocked box
+# where the group's row span is clear. The other levels keep the rule of their releases.
+set places_in_rows [expr {[info exists spare_places_in_rows] && $spare_places_in_rows}]
+set group_width 0.0
+set blocked_boxes {}
+if {$places_in_rows} {
+  foreach {role name} $spare_cells {
+    set group_width [expr {$group_width + [[$db findMaster $name] getWidth] / double($dbu)}]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+# the rows by their lower edge, for the search below
+set row_spans [dict create]
+set row_base 0
+set row_step 1
+if {$places_in_rows} {
+  set row_base ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_step [expr {[$box yMax] - [$box yMin]}]
+    if {$row_base eq "" || [$box yMin] < $row_base} {
+      set row_base [$box yMin]
+    }
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc span_in_rows {x y} {
+  global row_spans row_base row_step dbu group_width
+  set px1 [expr {round($x * $dbu)}]
+  set px2 [expr {round(($x + $group_width) * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set row_y [expr {$row_base + (($py - $row_base) / $row_step) * $row_step}]
+  if {![dict exists $row_spans $row_y]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $row_y] {
+    lassign $span sx1 sx2
+    if {$px1 >= $sx1 && $px2 < $sx2} {
+      return 1
+    }
+  }
+  return 0
+}
+proc span_clear {x y} {
+  global blocked_boxes group_width
+  set x2 [expr {$x + $group_width}]
+  if {![span_in_rows $x $y]} {
+    return 0
+  }
+  foreach box $blocked_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x2 > $bx1 && $x < $bx2 && $y >= $by1 && $y < $by2} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clear_place {x y} {
+  global blocked_boxes group_width
+  if {[span_clear $x $y]} {
+    return [list $x $y]
+  }
+  # rings of growing size around the place, in steps of one micron, the nearest clear point
+  # of the first ring that holds one
+  set best {}
+  for {set r 1} {$r <= 80 && $best eq ""} {incr r} {
+    set best_distance 1e9
+    for {set i [expr {-$r}]} {$i <= $r} {incr i} {
+      foreach {dx dy} [list $i [expr {-$r}] $i $r [expr {-$r}] $i $r $i] {
+        set cx [expr {$x + $dx}]
+        set cy [expr {$y + $dy}]
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$distance < $best_distance && [span_clear $cx $cy]} {
+          set best [list $cx $cy]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no clear place beside [format {%.1f %.1f} $x $y]"
+  }
+  return $best
+}
+
+set moved_places 0
 foreach flop $flops {
   lassign [inst_center $flop] x y
   if {[nearest $places $x $y] > $spare_reach - $margin} {
+    if {$places_in_rows} {
+      set place [clear_place $x $y]
+      if {$place ne [list $x $y]} {
+        puts "spares: a place at [format {%.1f %.1f} $x $y] moves to [format {%.1f %.1f} {*}$place]"
+        incr moved_places
+      }
+      lassign $place x y
+    }
     lappend places [list $x $y]
   }
 }
@@ -206,3 +315,6 @@ foreach place $places {
 }
 puts "spares: $group groups of [format %.2f $group_area] um2 for [format %.1f $cell_area] um2 of cells,\
   grid pitch [format %.1f $pitch] um"
+if {$places_in_rows} {
+  puts "spares: $moved_places groups moved beside a partition or blockage"
+}

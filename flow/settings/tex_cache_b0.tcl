@@ -46,6 +46,9 @@ set spare_share 0.03
 set spare_target 0.035
 set spare_growth 1.13
 set spare_reach 25.0
+# a spare group whose place lies over a partition after global placement goes beside it
+# (flow/spares.tcl); group 282 of the layout of 74e0a91 was split over u_bank2's sides
+set spare_places_in_rows 1
 # Repair buffered the tie nets of 12 of the top's spare cells in release 1.1, which the spare
 # check then counts as used, so B0 keeps repair off the tie nets as well as the spare cells.
 set spare_ties_kept 1
