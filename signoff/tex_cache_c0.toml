@@ -101,6 +101,12 @@ to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_ring_node.u
 reason = "core reset into its own synchronizer and into the ring side's view of it"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["core_rst_dist_q"]
+reason = "the scan bypass of the core reset synchronizer, which scan_mode holds on the synchronizer's output in func; synthesis built the bypass multiplexer as one OA222 with the redundant term (core_rst_n | stage2_q), so core_rst_n meets the distribution register's input but cannot change it while scan_mode is 0 (runs/l2_fill_check.rst)"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "u_registers.u_ring_reset_view.stage1_q"]
