@@ -96,6 +96,44 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_setup_margin
 set_dont_use $hold_cells
 
+# port delay cells on paths near a setup miss
+# The delay cells at the input ports are held from repair, so a path that misses setup through
+# one keeps it. A level that sets eco_port_hold_swap {flavor setup hold} swaps each such cell on
+# a path with less than the setup slack at the first corner to that flavor, which has the same
+# footprint and pins, and swaps it back where its endpoint would then keep less than the hold
+# slack at the last corner.
+if {[info exists eco_port_hold_swap]} {
+  lassign $eco_port_hold_swap swap_flavor swap_setup swap_hold
+  set setup_corner [lindex $corners 0]
+  set hold_corner [lindex $corners end]
+  set swapped 0
+  set kept 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_setup -corner $setup_corner] {
+    set endpoint [get_pins [get_full_name [get_property $path_end endpoint]]]
+    foreach point [get_property $path_end points] {
+      set inst [$block findInst [lindex [split [get_full_name [get_property $point pin]] /] 0]]
+      if {$inst eq "NULL" || ![string match port_hold* [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)_R$} $master -> stem]} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster ${stem}_$swap_flavor]
+      set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint -corner $hold_corner] 0]
+      if {$hold_path ne "" && [get_property $hold_path slack] < $swap_hold} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr kept
+      } else {
+        incr swapped
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "hold eco: $swapped port delay cells on paths under $swap_setup ps of setup take the $swap_flavor flavor, $kept keep theirs for hold"
+}
+
 # only the new cells move
 set locked {}
 foreach inst [$block getInsts] {

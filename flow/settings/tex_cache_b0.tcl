@@ -106,8 +106,10 @@ set partition_masters {tex_bank tex_coalescer}
 # registers' resets directly there, missed removal by 65 ps at SS. The flow's constraints cut
 # both, so each gets a delay cell. With one cell each, scan_in[20] into its first flop still
 # missed hold by 3.1 ps and ring_rst_n missed removal by 0.9 ps at FF in the shift mode (the
-# layout with the status_clear budget), so those two get a second cell in series.
-set shift_hold_ports {scan_in[20] 2 scan_in[21] 1 scan_in[22] 1 ring_rst_n 2}
+# layout with the status_clear budget), so those two get a second cell in series. With the
+# spare groups moved off the partitions (layout of 6605a70), scan_in[21] into its first flop
+# missed hold by 0.28 ps at FF in the shift mode by flat timing, so it takes a second cell too.
+set shift_hold_ports {scan_in[20] 2 scan_in[21] 2 scan_in[22] 1 ring_rst_n 2}
 # core_rst_n missed removal at its synchronizer by 14.4 ps at SS in the shift mode (release run
 # of 756d05d), but it also gates l2_req_valid within 450 ps in the functional mode, which a cell
 # at the port would break, so its delay cell stands in front of the synchronizer's reset pins
@@ -130,9 +132,18 @@ set route_setup_margin 25
 set route_overflow_limit 60
 # Detailed routing of the clock nets took one scan path from +23.1 ps of hold at SS on the
 # global routes to -0.1 ps, so hold is repaired once more on the detailed routes. At a margin
-# of 10 ps that repair found 216 endpoints and put in 1,881 cells, whose routing failed; the
-# margin covers the few picoseconds between the flow's extraction and sign-off's.
-set eco_hold_margin 4
+# of 10 ps that repair found 216 endpoints and put in 1,881 cells, whose routing failed. At
+# any margin of 0 or more it also pads endpoints whose hold is narrow but met: at 4 ps, on the
+# layout with the L2 port registers and the spares moved off the partitions, it found no miss
+# and padded 747 endpoints with 440 buffers, and the port's fill data registers ended at -2.9 ps
+# of setup at SS. The detailed routes are now extracted as sign-off extracts them, so the
+# margin that covered the difference goes, and only real misses are mended, as in C0.
+set eco_hold_margin -0.01
+# On that layout the worst five setup paths, all from l2_fill_data into the port's registers,
+# missed by up to 2.7 ps through a port delay cell each, with 25 ps of hold left at FF. The
+# stage swaps such cells on paths under 5 ps of setup to the LVT flavor where 5 ps of hold
+# stays (flow/hold_eco.tcl).
+set eco_port_hold_swap {L 5 5}
 # With the segments behind the partition chains, detailed routing left two L2 fill inputs at
 # -0.6 and -0.1 ps of setup at SS by the router's extraction, which reads those inputs some
 # 5.5 ps better than sign-off, so setup is repaired on the detailed routes too, to this margin.
