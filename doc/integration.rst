@@ -40,21 +40,21 @@ routed skew of the top's own registers (45.7 ps at SS), which is above the top t
 own 40 ps target and listed as open. The slow view of the block gives ``core_clk`` a
 minimum period of 972.2 ps.
 
-The B0 views, from the layouts of commit 74e0a91 (the top with the L2 port registers, the
+The B0 views, from the layouts of commit 09192f4 (the top with the L2 port registers, the
 partitions of release 1.3), give these figures on the same terms:
 
 ============ ================= ============ ============ ============
 Clock        Level             slow (ps)    typical (ps) fast (ps)
 ============ ================= ============ ============ ============
-``core_clk`` block             525 to 663   377 to 484   292 to 383
-``ring_clk`` block             364 to 381   274 to 286   221 to 230
+``core_clk`` block             511 to 632   364 to 462   280 to 363
+``ring_clk`` block             323 to 349   239 to 261   190 to 208
 ``core_clk`` ``tex_bank``      196 to 293   138 to 212   104 to 167
 ``core_clk`` ``tex_coalescer`` 242 to 281   177 to 204   138 to 160
 ============ ================= ============ ============ ============
 
-The routed skew of the B0 top's own registers is 45.7 ps at SS, also above the 40 ps target
-and listed as open. The slow view of the B0 block gives ``core_clk`` a minimum period of
-874.5 ps and ``ring_clk`` one of 734.9 ps, against the 909 ps and 10 ns cycles. Its port
+The routed skew of the B0 top's own registers is 38.2 ps at SS, within the 40 ps target. The
+slow view of the B0 block gives ``core_clk`` a minimum period of 896.2 ps and ``ring_clk`` one
+of 737.8 ps, against the 909 ps and 10 ns cycles. Its port
 budgets are A0's: 400 ps outside on the request and texel ports, 550 ps on the L2 ports and
 5 ns on the ring ports, because the neighbours' delays do not shrink with the grade.
 
@@ -333,10 +333,11 @@ views). The check was seen to fail on a copy without its LEF, a view without ``s
 fast view that was the slow one, A0's bank views judged against A1's configuration, and on
 the A1 bank's views as the hand-off wrote them before, from A0's constraints.
 
-The views of B0 and C0 were built by ``make handoff-b0 handoff-c0`` from the layouts of commit
-74e0a91, whose partitions are built from the sources of releases 1.3 and 1.4 (B0's equal
-release 1.3's hashes) and whose tops carry the L2 fill check and the L2 port registers. Both
-sets pass the same check, the constraints item included.
+The views of C0 were built by ``make handoff-c0`` from the layouts of commit 74e0a91, and
+those of B0 by ``make handoff-b0`` from the layouts of commit 09192f4. Their partitions are
+built from the sources of releases 1.4 and 1.3 (B0's equal release 1.3's hashes), and their
+tops carry the L2 fill check and the L2 port registers. Both sets pass the same check, the
+constraints item included.
 
 The sign-off command has not read the views, and no flat timing of the block was run on
 them; sign-off and flat timing read the layouts that the views were written from.
@@ -349,7 +350,7 @@ placement and every layer below M1, so an A1 block drops into an A0 floorplan un
 B0 is a full-layer stepping for the 1.1 GHz speed grade with A1's function, A0's outline,
 pin edges and layers, and a layout of its own. Its pins lie at the positions of its own
 abstract, which the floorplan must take, since the pin placer places each top's pins from its
-netlist. In the B0 top laid out with the L2 port registers (commit 74e0a91) the ``l2_*`` pins
+netlist. In the B0 top laid out with the L2 port registers (commit 09192f4) the ``l2_*`` pins
 span x 57.9 to 98.2 um, the ``texel_*`` pins y 21.5 to 165.0 um, the request pins y 194.4
 to 347.3 um and the ring pins x 393.8 to 410.0 um, and the clock pins stand where A0's do.
 Their ports and registers are the same, and they behave differently in two places only.

@@ -704,7 +704,12 @@ are those of release 1.2, read from a pin file, because the pin placer follows t
 and B0's top was closed against them. The bank's global-route repair also covers the nets
 of ``scan_en``, whose case analysis would otherwise keep them from repair.
 The tie net of every spare group is held from repair together with the spare cells, so that
-each spare input stays on its group's tie cell.
+each spare input stays on its group's tie cell. At the top a spare group that would stand
+over a partition after global placement goes to the nearest place beside it where its row
+span is clear, since legalization would split it over the partition's sides. The top's stage
+on the detailed routes swaps the delay cells at its input ports on paths with less than
+5 ps of setup slack to their LVT flavor, where 5 ps of hold slack stays, and repairs no other
+hold than real misses.
 
 L2 port registers
 ~~~~~~~~~~~~~~~~~

@@ -204,6 +204,59 @@ and C0 with its settings as they were:
 
 These figures are the flow's, on its extraction of the final layouts of 74e0a91.
 
+Whole sign-off of the B0 top on that layout passed slack, corners, power and mutants and failed
+two items. Electrical: 18 spare inputs of group 282 at 0.82 ns of slew at SS against 0.32 ns.
+The reach rule of the spare plan had put the group where a flop stood over ``u_bank2`` after
+global placement, and legalization spread its cells over the bank's west, south and east sides,
+with its tie net between them. The B0 top now sets ``spare_places_in_rows``, which moves such a
+place to the nearest point where the group's row span is clear of partitions and placement
+blockages (27 of 305 groups in the next placement, 9 of them off ``u_bank3``). C0's top, whose
+electrical check passed, keeps the rule of its release, and its placement and the B0
+partitions' came out byte for byte as before. Crossings: ``core_rst_n`` reached
+``core_rst_dist_q`` in func on both tops. Synthesis built the scan bypass of the reset
+synchronizer as one ``OA222``, (~scan_mode | core_rst_n) & (scan_mode | stage2_q) &
+(core_rst_n | stage2_q), whose third term is redundant: with ``scan_mode`` held at 0 the
+register's input is ``stage2_q`` whatever ``core_rst_n`` does. The B0 and C0 configurations
+list the path as scheme ``other`` with that reason, which sign-off takes on the reason alone.
+A0's netlist maps the multiplexer to an ``AO21`` that the case analysis blocks.
+
+The B0 top was then laid out three more times, each from the settings of the commit named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Setup at SS, hold at FF
+     - Register skew
+     - Result
+   * - 6605a70
+     - spare groups moved off the partitions
+     - +4.8, +9.4 ps
+     - 40.2 ps
+     - flat timing: ``scan_in[21]`` into its first flop at -0.28 ps of hold at FF in the shift
+       mode, which the flow's constraints cut
+   * - (not committed)
+     - a second delay cell on ``scan_in[21]``
+     - -2.9, +9.0 ps
+     - not read
+     - five paths from ``l2_fill_data`` into the port's registers, each through a port delay
+       cell; the detailed-route stage had padded 747 narrow hold ends with 440 buffers
+   * - (not committed)
+     - no padding on the detailed routes (hold margin -0.01 ps, as in C0)
+     - -2.7, +8.6 ps
+     - 38.2 ps
+     - the same five paths, with some 25 ps of hold left at FF
+   * - 09192f4
+     - port delay cells on paths under 5 ps of setup swapped to LVT where 5 ps of hold stays
+     - +2.2, +8.7 ps
+     - 38.2 ps
+     - 10 cells swapped, none kept back for hold
+
+These are the flow's figures, on the extraction that sign-off runs; for C0 the two agreed to
+the tenth of a picosecond on hold. The C0 top's whole sign-off on the layout of 74e0a91 gave
+SIGNOFF PASS at setup +4.0 ps and hold +2.1 ps, 167.6 mW and 1.52% of static IR drop.
+
 Hand-off constraints
 --------------------
 

@@ -103,19 +103,19 @@ tex_cache_b0,timed_endpoints,38874
 tex_cache_b0,wire_length_um,1.02886e+06
 tex_cache_c0,bench_hit_latency_cycles,11
 tex_cache_c0,bench_peak_quads_per_kcycle,1000
-tex_cache_c0,cell_area_um2,9224.37
+tex_cache_c0,cell_area_um2,9220.92
 tex_cache_c0,core_area_um2,152850
 tex_cache_c0,die_area_um2,152881
-tex_cache_c0,excepted_endpoints,351
+tex_cache_c0,excepted_endpoints,355
 tex_cache_c0,exceptions,11
-tex_cache_c0,hold_slack_ns,0.007558
+tex_cache_c0,hold_slack_ns,0.002117
 tex_cache_c0,max_delays_ns,10.909
 tex_cache_c0,period_ns,0.909
-tex_cache_c0,power_mw,168.256
-tex_cache_c0,setup_slack_ns,0.002538
-tex_cache_c0,synth_cells,43937
-tex_cache_c0,timed_endpoints,38882
-tex_cache_c0,wire_length_um,918360
+tex_cache_c0,power_mw,167.613
+tex_cache_c0,setup_slack_ns,0.00397
+tex_cache_c0,synth_cells,44689
+tex_cache_c0,timed_endpoints,40049
+tex_cache_c0,wire_length_um,921049
 tex_coalescer,bench_hit_latency_cycles,11
 tex_coalescer,bench_peak_quads_per_kcycle,1000
 tex_coalescer,cell_area_um2,3749.45
