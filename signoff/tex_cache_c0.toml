@@ -3,6 +3,11 @@ design = "designs/tex_cache_c0.json"
 # C0, the cost-down derivative of B0 with one 256x256 SRAM per bank, in its own RTL tree,
 # laid out by the same flow from its own constraints and settings in build/c0
 
+# The constraint audit of the 909 ps tops (sdc, exceptions, clocks, constrained) took 57
+# minutes on C0's top and ran past the 60-minute limit on B0's while other runs shared the
+# machine, so every time-out of this level is tripled.
+patience = 3
+
 [files]
 synth = "build/c0/tex_cache/synth/tex_cache.v"
 def = "build/c0/tex_cache/final/tex_cache.def"
