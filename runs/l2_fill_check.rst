@@ -255,7 +255,10 @@ The B0 top was then laid out three more times, each from the settings of the com
 
 These are the flow's figures, on the extraction that sign-off runs; for C0 the two agreed to
 the tenth of a picosecond on hold. The C0 top's whole sign-off on the layout of 74e0a91 gave
-SIGNOFF PASS at setup +4.0 ps and hold +2.1 ps, 167.6 mW and 1.52% of static IR drop.
+SIGNOFF PASS at setup +4.0 ps and hold +2.1 ps, 167.6 mW and 1.52% of static IR drop. The
+B0 top's whole sign-off on the layout of 09192f4 (with every time-out tripled, after a first
+run whose constraint audit ran past its 60 minutes while CI shared the machine) gave SIGNOFF
+PASS at setup +4.1 ps and hold +9.1 ps, 175.7 mW and 1.19%.
 
 Hand-off constraints
 --------------------

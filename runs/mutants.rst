@@ -136,3 +136,7 @@ whole-run mutant check of the A0 top (layout of commit 5f334bc) left two new sur
   since the top passes a bank only fills of outstanding ids, so no top-level test can kill
   it. ``tb/fill/tex_bank_fill_tb.sv`` checks it at the bank's ports, as an extra bench of
   every bank configuration, and fails on a hand-made copy whose check takes any fill.
+
+The B0 and C0 tops with the registers at the L2 port (whole runs of the layouts of 74e0a91 for
+C0 and 09192f4 for B0) leave mutant 102 as their only survivor; C0's run reports all 96.7% and
+control 95.0% by the design's own bench alone, and B0's the same.

@@ -88,19 +88,19 @@ tex_cache_a1,timed_endpoints,39018
 tex_cache_a1,wire_length_um,1.03858e+06
 tex_cache_b0,bench_hit_latency_cycles,11
 tex_cache_b0,bench_peak_quads_per_kcycle,1000
-tex_cache_b0,cell_area_um2,9392.28
+tex_cache_b0,cell_area_um2,9635.59
 tex_cache_b0,core_area_um2,195355
 tex_cache_b0,die_area_um2,195364
-tex_cache_b0,excepted_endpoints,351
+tex_cache_b0,excepted_endpoints,355
 tex_cache_b0,exceptions,11
-tex_cache_b0,hold_slack_ns,0.007627
+tex_cache_b0,hold_slack_ns,0.009076
 tex_cache_b0,max_delays_ns,10.909
 tex_cache_b0,period_ns,0.909
-tex_cache_b0,power_mw,175.258
-tex_cache_b0,setup_slack_ns,0.01274
-tex_cache_b0,synth_cells,43937
-tex_cache_b0,timed_endpoints,38874
-tex_cache_b0,wire_length_um,1.02886e+06
+tex_cache_b0,power_mw,175.702
+tex_cache_b0,setup_slack_ns,0.004083
+tex_cache_b0,synth_cells,44689
+tex_cache_b0,timed_endpoints,40101
+tex_cache_b0,wire_length_um,1.04278e+06
 tex_cache_c0,bench_hit_latency_cycles,11
 tex_cache_c0,bench_peak_quads_per_kcycle,1000
 tex_cache_c0,cell_area_um2,9220.92
