@@ -80,12 +80,12 @@ L2 request port
 ``l2_req_sector`` and ``{bank, fill entry}`` on ``l2_req_id``. The block sends a request
 only while it holds a credit. Its credit counter is 0 after reset and counts one credit for
 every cycle in which ``l2_req_credit`` is 1. The L2 side grants its buffer depth after reset
-and one credit for each request it frees. The counter holds at most 31, and a credit
-that arrives while it is 31 and no request leaves in that cycle is dropped and sets
-STATUS.CREDIT_OVERFLOW. In B0 and C0 the credit and fill inputs pass a register at the port
-first (*Seine-TEX specification*, Speed grade B0), so the counter takes a credit, and the
-block judges a fill, in the cycle after the one in which the port carried it; what counts as
-outstanding is unchanged.
+and one credit for each request it frees. The counter falls by one in the cycle before a
+request leaves and holds at most 31, so a credit that it takes in a cycle in which it is 31
+and does not fall is dropped and sets STATUS.CREDIT_OVERFLOW. In B0 and C0 the credit and
+fill inputs pass a register at the port first (*Seine-TEX specification*, Speed grade B0),
+so the counter takes a credit, and the block judges a fill, in the cycle after the one in
+which the port carried it; what counts as outstanding is unchanged.
 
 Every lookup that allocates a fill sends exactly one request, so at a quiet point MISSES
 equals the number of requests sent. A sector has at most one request outstanding in its
